@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in
+writing it, each looking for faults they could show with a concrete case.
+The table keeps each finding, the fix taken into the specification, and the
+test or run that covers it. A row whose test has not yet landed says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At the first frame end lane 0 waits for a west column and lane 3 for
+       an east column that nothing sends, so input ready stays low for good.
+     - high
+     - ``ltm_xchg`` loops lane 0's west output into its own west input and
+       lane 3's east output into its own east input.
+     - bench: three or more consecutive frames against the model
+   * - R2
+     - The AXI4-Lite ports are timed on an internal divided clock whose
+       phase no port shows, so a master one core cycle out of phase has no
+       budget.
+     - high
+     - Output ``reg_clk_phase`` marks the register-clock edges, and the
+       master uses only those.
+     - bench: every register access aligned by ``reg_clk_phase``; signoff
+       sdc check of the port delays
+   * - R3
+     - With both resets asserted in a four-state simulation the divider
+       starts at X, the register clock is X and never clears.
+     - high
+     - Both resets synchronized on the core clock; the divider is cleared
+       only after both have been asserted for several core cycles; the
+       register reset is retimed by one register-clock flop.
+     - four-state Icarus run; bench reset runs at minimum length, alone
+       and together
+   * - R4
+     - At W = 1,024 every line store is full, and row ``n`` overwrites row
+       ``n - 6`` before the collapse has read it.
+     - high
+     - Each store is read ahead of its overwrite into a small word buffer.
+     - bench: W = 1,024 frames against the model
+   * - R5
+     - A one-pixel highlight 40,000 above a flat field gives a detail of
+       37,500, which a signed 16-bit store would wrap.
+     - medium
+     - Stores hold only the unsigned Gaussian rows, and the bands are formed
+       at the collapse point in 17 bits.
+     - bench: impulse case at unity gains, output equal to input
+   * - R6
+     - A configuration copy that overlaps the last rows of a frame, or a
+       register write or reset during the copy, mixes two sets in one frame.
+     - medium
+     - The copy runs only between frames with input ready held low; a
+       register reset restarts it.
+     - bench: curve writes in mid-frame and at the boundary; register reset
+       during the copy
+   * - R7
+     - At W = 8 every pixel is a column step and needs two gain-bank reads
+       a cycle; widths and heights that are not whole cells give fractional
+       cells.
+     - medium
+     - W from 32 to 1,024 in steps of 8, H from 16 to 2,560 in steps of 16;
+       a commit outside this range is rejected with SLVERR.
+     - bench: W = 32 and W = 1,024 at full rate; rejected commit
+   * - R8
+     - An odd BINS leaves half a gain bank; 10 or 12 bins make a grid
+       column taller than the lane; 6 bins drop the utilization.
+     - high
+     - BINS even, gain banks BINS/2, BINS chosen after the first synthesis.
+     - lane floorplan at the chosen BINS; utilization check (not yet run)
+   * - R9
+     - The first slicer window of a frame is prefetched before the finisher
+       has written that frame's gains, so row 0 uses stale gains.
+     - medium
+     - No prefetch on a frame's last line; the first window is loaded after
+       the finisher.
+     - bench: consecutive frames with changing content, second frame after
+       reset
+   * - R10
+     - The pixels on either side of a stripe border take gains from two
+       cells without interpolating, a seam at three places in every frame.
+     - medium
+     - Every lane sends the gains of its columns 0 and 7 to its neighbours
+       at each row-pair change; the slicer interpolates across the border.
+     - bench: horizontal gradient across all four stripes against the model
+   * - R11
+     - A 24 um spine that carries only wires is a plain channel twice the
+       12 um limit.
+     - high
+     - Spine and centre channel 12 um, a foot strip for the port flops.
+     - channel-width check on the top floorplan (not yet run)
+   * - R12
+     - A macro clock offset set at the slow corner shrinks at the fast one
+       and leaves about 2,000 SRAM inputs per lane short of hold.
+     - medium
+     - Offsets set for the fast corner; HB1xp67 freed for hold.
+     - hold-buffer area check after the lane's clock tree and routing (not
+       yet run)
+   * - R13
+     - The later register-clock insertion makes every core-to-register path
+       hold-critical, and lane clocks run late against padded stations.
+     - medium
+     - Few core-to-register bits, launched by phase-enabled flops; stations
+       into lanes clocked late, from lanes early.
+     - flat hold timing at the fast corner (not yet run)
+   * - S1
+     - The AXI4-Lite inputs are launched by the master's core-clock flops
+       at the core insertion delay but captured at the later register-clock
+       insertion, so they arrive 119 ps before sign-off assumes and can
+       change before capture.
+     - high
+     - The ``s_axil`` ports are also timed against a virtual clock with the
+       master's core-clock latency, both ways and at both corners, and hold
+       repair pads the inputs.
+     - constraints and placed timing at both corners (not yet run)
+   * - S2
+     - A commit made while the engine is idle between frames never reaches
+       the lanes, because the copy waited for a finisher; the first frame
+       after reset has the same problem.
+     - high
+     - A commit starts the copy whenever the lanes are between frames; a
+       copy runs after every core reset and input ready stays low until it
+       has ended.
+     - bench: commit while idle, applied to the next frame; first frame
+       after reset
+   * - S3
+     - Writes made after a commit but before the copy reach the lanes, so a
+       frame can run with a set that was never committed.
+     - high
+     - A separate committed set, updated in one step at commit; only a
+       further commit is held while one is pending.
+     - bench: writes after a commit in the same frame
