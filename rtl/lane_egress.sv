@@ -1,0 +1,80 @@
+// Lane output buffer and port registers
+
+module lane_egress
+  import ltm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  step,
+  input  logic                  co_valid,
+  input  logic                  co_first,
+  input  logic                  co_eol,
+  input  logic [PIXEL_BITS-1:0] co_data,
+  output logic                  out_room,
+  input  logic                  px_out_ready,
+  output logic [PIXEL_BITS-1:0] px_out_data,
+  output logic                  px_out_valid,
+  output logic                  px_out_sof,
+  output logic                  px_out_eol
+);
+
+  localparam int ENTRY_BITS = PIXEL_BITS + 2;
+
+  // port register
+  logic ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= px_out_ready;
+    end
+  end
+
+  // Two entries let the pipeline run at full rate with one cycle from push to send.
+  logic [ENTRY_BITS-1:0] entry [2];
+  logic [1:0]            count;
+  logic                  push;
+  logic                  pop;
+  logic                  slot;
+
+  assign push = step && co_valid;
+  assign pop = ready_q && (count != 2'd0);
+  assign out_room = (count != 2'd2);
+  assign slot = 1'(count - 2'(pop));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+    end else begin
+      count <= count + 2'(push) - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      entry[0] <= entry[1];
+    end
+    if (push) begin
+      entry[slot] <= {co_first, co_eol, co_data};
+    end
+  end
+
+  // output registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      px_out_valid <= 1'b0;
+    end else begin
+      px_out_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      px_out_sof <= entry[0][ENTRY_BITS-1];
+      px_out_eol <= entry[0][ENTRY_BITS-2];
+      px_out_data <= entry[0][PIXEL_BITS-1:0];
+    end
+  end
+
+endmodule

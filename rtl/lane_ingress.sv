@@ -1,0 +1,203 @@
+// Lane input buffer, frame control and pixel step
+
+module lane_ingress
+  import ltm_pkg::*;
+#(
+  parameter int DEPTH = 16,
+  parameter int CREDIT_LAG = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [PIXEL_BITS-1:0]  px_in_data,
+  input  logic                   px_in_valid,
+  input  logic                   px_in_sof,
+  input  logic                   px_in_eol,
+  output logic                   px_in_ready,
+  input  logic [WIDTH_BITS-1:0]  cfg_width,
+  input  logic [HEIGHT_BITS-1:0] cfg_height,
+  input  logic                   start_hold,
+  input  logic                   fin_busy,
+  input  logic                   sl_stall,
+  input  logic                   out_room,
+  input  logic                   out_valid,
+  input  logic                   out_last,
+  output logic                   step,
+  output logic [PIXEL_BITS-1:0]  pix_data,
+  output logic                   pix_first,
+  output logic                   frame_idle,
+  output logic                   st_busy,
+  output logic                   st_error
+);
+
+  localparam int ENTRY_BITS = PIXEL_BITS + 2;
+  localparam int LEVEL_BITS = $clog2(DEPTH + 1);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    FRAME,
+    FLUSH,
+    FINISH
+  } state_t;
+
+  // port registers
+  logic                  in_valid;
+  logic                  in_sof;
+  logic                  in_eol;
+  logic [PIXEL_BITS-1:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= px_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_sof <= px_in_sof;
+    in_eol <= px_in_eol;
+    in_data <= px_in_data;
+  end
+
+  // Buffer entries shift toward entry 0, so the head is always a register.
+  logic [ENTRY_BITS-1:0] entry [DEPTH];
+  logic [LEVEL_BITS-1:0] count;
+  logic [LEVEL_BITS-1:0] count_next;
+  logic                  pop;
+  logic                  head_valid;
+  logic                  head_sof;
+  logic                  head_eol;
+
+  assign head_valid = (count != '0);
+  assign head_sof = entry[0][PIXEL_BITS+1];
+  assign head_eol = entry[0][PIXEL_BITS];
+  assign pix_data = entry[0][PIXEL_BITS-1:0];
+  assign count_next = count + LEVEL_BITS'(in_valid) - LEVEL_BITS'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (in_valid && (LEVEL_BITS'(i) == count - LEVEL_BITS'(pop))) begin
+        entry[i] <= {in_sof, in_eol, in_data};
+      end else if (pop && (i < DEPTH - 1)) begin
+        entry[i] <= entry[i+1];
+      end
+    end
+  end
+
+  // frame state
+  state_t                 state;
+  state_t                 state_next;
+  logic [X_BITS-1:0]      x;
+  logic [Y_BITS-1:0]      y;
+  logic                   line_end;
+  logic                   frame_end;
+  logic                   start_ready;
+  logic                   drop;
+  logic                   error;
+
+  assign line_end = (x == X_BITS'(cfg_width - 11'd1));
+  assign frame_end = line_end && (y == cfg_height - 12'd1);
+  assign start_ready = head_valid && head_sof && !fin_busy && !start_hold;
+  assign drop = (state == IDLE) && head_valid && !head_sof;
+  assign frame_idle = (state == IDLE) && !fin_busy;
+
+  // pixel step
+  always_comb begin
+    case (state)
+      IDLE: step = start_ready && out_room && !sl_stall;
+      FRAME: step = head_valid && out_room && !sl_stall;
+      FLUSH: step = out_room && !sl_stall;
+      default: step = 1'b0;
+    endcase
+  end
+
+  assign pix_first = (state == IDLE);
+  assign pop = drop || (step && ((state == IDLE) || (state == FRAME)));
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (step) begin
+          state_next = FRAME;
+        end
+      end
+      FRAME: begin
+        if (step && frame_end) begin
+          state_next = FLUSH;
+        end
+      end
+      FLUSH: begin
+        if (step && out_valid && out_last) begin
+          state_next = FINISH;
+        end
+      end
+      default: begin
+        if (!fin_busy) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // position of the next pixel
+  always_ff @(posedge clk) begin
+    if (step && (state == IDLE)) begin
+      x <= X_BITS'(1);
+      y <= '0;
+    end else if (step && (state == FRAME)) begin
+      if (line_end) begin
+        x <= '0;
+        y <= y + 1'b1;
+      end else begin
+        x <= x + 1'b1;
+      end
+    end
+  end
+
+  // framing errors
+  always_comb begin
+    error = drop;
+    if (step && (state == IDLE) && head_eol) begin
+      error = 1'b1;
+    end
+    if (step && (state == FRAME) && (head_sof || (head_eol != line_end))) begin
+      error = 1'b1;
+    end
+  end
+
+  // Lower the credit once the buffer could not take every pixel still in flight.
+  logic accepting;
+
+  assign accepting = (state_next == FRAME)
+                  || ((state_next == IDLE) && !fin_busy && !start_hold);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      px_in_ready <= 1'b0;
+      st_busy <= 1'b0;
+      st_error <= 1'b0;
+    end else begin
+      px_in_ready <= accepting && (count_next <= LEVEL_BITS'(DEPTH - CREDIT_LAG));
+      st_busy <= (state_next != IDLE);
+      st_error <= error;
+    end
+  end
+
+endmodule
