@@ -61,18 +61,23 @@ module lane_egress
   end
 
   // output registers
+  // Reset the frame marks too, because the top forwards them without their valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       px_out_valid <= 1'b0;
+      px_out_sof <= 1'b0;
+      px_out_eol <= 1'b0;
     end else begin
       px_out_valid <= pop;
+      if (pop) begin
+        px_out_sof <= entry[0][ENTRY_BITS-1];
+        px_out_eol <= entry[0][ENTRY_BITS-2];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      px_out_sof <= entry[0][ENTRY_BITS-1];
-      px_out_eol <= entry[0][ENTRY_BITS-2];
       px_out_data <= entry[0][PIXEL_BITS-1:0];
     end
   end
