@@ -43,7 +43,6 @@ module ltm_cfg_bcast
     DIVIDE,
     SEND,
     FINISH,
-    DRAIN,
     ABORT
   } state_t;
 
@@ -74,9 +73,12 @@ module ltm_cfg_bcast
   assign start = reload_needed || (commit_pending && !ack_request && !copy_ack);
 
   // Copy sequence
-  // A commit can still land up to three core cycles after the copy starts,
-  // until copy_busy has reached the register clock. The guard waits for it
-  // before the committed set and commit_pending are sampled.
+  // The committed set and commit_pending are register-clock flops that
+  // change only on a commit. A commit can still land up to three core cycles
+  // after the copy starts, until copy_busy has reached the register clock,
+  // and none can land after that. The guard waits for it, so commit_pending
+  // is sampled once it is final and the set stays unchanged from then until
+  // the last word has been sent.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -97,7 +99,6 @@ module ltm_cfg_bcast
           end
         end
         WAIT_REGS: begin
-          cfg_req <= 1'b1;
           if (reg_reset_n) begin
             state <= GUARD;
             guard_count <= 2'(GUARD_CYCLES - 1);
@@ -114,6 +115,9 @@ module ltm_cfg_bcast
             guard_count <= guard_count - 2'd1;
           end
         end
+        // A hold from the previous copy is gone from the foot long before
+        // the guard and the division have ended, so a hold seen here always
+        // belongs to this copy.
         DIVIDE: begin
           if (!reg_reset_n) begin
             state <= ABORT;
@@ -135,16 +139,11 @@ module ltm_cfg_bcast
           end
         end
         FINISH: begin
-          state <= DRAIN;
+          state <= IDLE;
           cfg_req <= 1'b0;
           cfg_valid <= 1'b0;
           reload_needed <= 1'b0;
           ack_request <= pending_seen;
-        end
-        DRAIN: begin
-          if (lane_hold == '0) begin
-            state <= IDLE;
-          end
         end
         default: begin
           state <= WAIT_REGS;
@@ -170,15 +169,16 @@ module ltm_cfg_bcast
   assign divisor_y = committed_height[HEIGHT_BITS-1:4];
   assign partial_x = {remainder_x, divide_step == '0};
   assign partial_y = {remainder_y, divide_step == '0};
-  assign divide_done = divide_step == 5'(DIVIDE_STEPS);
 
   always_ff @(posedge clk) begin
     if (state != DIVIDE) begin
       divide_step <= '0;
+      divide_done <= 1'b0;
       remainder_x <= '0;
       remainder_y <= '0;
     end else if (!divide_done) begin
       divide_step <= divide_step + 5'd1;
+      divide_done <= divide_step == 5'(DIVIDE_STEPS - 1);
       if (partial_x >= {1'b0, divisor_x}) begin
         remainder_x <= 8'(partial_x - {1'b0, divisor_x});
         reciprocal_x <= {reciprocal_x[22:0], 1'b1};
@@ -239,7 +239,7 @@ module ltm_cfg_bcast
       frame_error <= 1'b0;
       error_held <= 1'b0;
     end else if (launch) begin
-      copy_busy <= state != IDLE && state != DRAIN;
+      copy_busy <= state != IDLE;
       copy_ack <= ack_request;
       gains_valid <= &lane_gains_valid;
       frame_active <= |lane_busy;

@@ -75,8 +75,10 @@ module ltm_clkrst (
   );
 
   // Hold the register reset while the divider restarts
-  // The hold flop launches into the register clock, so it changes only on
-  // core edges that are not register-clock edges.
+  // The register flops may not have been clocked while both resets were
+  // asserted, so they are reset again for two register edges after the
+  // restart. The hold flop launches into the register clock, so it changes
+  // only on core edges that are not register-clock edges.
   always_ff @(posedge clk) begin
     if (!reg_clk_phase) begin
       reg_hold_n <= reg_sync_n && !(|both_history);
@@ -88,9 +90,11 @@ module ltm_clkrst (
     reg_reset_n <= reg_hold_n;
   end
 
-  // Release the core view two cycles after the register domain
+  // Release the core view after the register domain
   always_ff @(posedge clk) begin
-    reg_release_delay <= {reg_release_delay[0], reg_hold_n};
+    if (!reg_clk_phase) begin
+      reg_release_delay <= {reg_release_delay[0], reg_hold_n};
+    end
   end
 
   assign reg_reset_core_n = reg_hold_n && (&reg_release_delay);

@@ -6,6 +6,7 @@ module ltm_regs
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 port_rst_n,
+  input  logic                                 released,
 
   // AXI4-Lite slave
   input  logic [11:0]                          s_axil_awaddr,
@@ -84,6 +85,7 @@ module ltm_regs
   logic                                 core_gains_valid;
   logic                                 core_frame_active;
   logic                                 core_frame_error;
+  logic                                 ports_open;
 
   logic [31:0]                          write_mask;
   logic                                 write_ready;
@@ -95,14 +97,21 @@ module ltm_regs
   logic [31:0]                          read_value;
 
   // Handshakes
-  // Every ready and valid is also gated by the reset port itself, so that no
-  // channel completes a handshake from the first cycle of a register reset.
-  assign s_axil_awready = rst_n && port_rst_n && !aw_held && !b_valid;
-  assign s_axil_wready = rst_n && port_rst_n && !w_held && !b_valid;
-  assign s_axil_bvalid = port_rst_n && b_valid;
+  // The reset port closes every channel from the first cycle of a register
+  // reset, and ports_open keeps them closed until the register flops have
+  // been reset. The core view of the reset, released, only changes while one
+  // of the two holds the channels closed. It is there to keep the outputs
+  // known in a four-state simulation, before the register clock has run.
+  always_ff @(posedge clk) begin
+    ports_open <= released;
+  end
+
+  assign s_axil_awready = port_rst_n && released && ports_open && !aw_held && !b_valid;
+  assign s_axil_wready = port_rst_n && released && ports_open && !w_held && !b_valid;
+  assign s_axil_bvalid = port_rst_n && released && ports_open && b_valid;
   assign s_axil_bresp = b_resp;
-  assign s_axil_arready = rst_n && port_rst_n && !ar_held && !r_valid;
-  assign s_axil_rvalid = port_rst_n && r_valid;
+  assign s_axil_arready = port_rst_n && released && ports_open && !ar_held && !r_valid;
+  assign s_axil_rvalid = port_rst_n && released && ports_open && r_valid;
   assign s_axil_rdata = r_data;
   assign s_axil_rresp = RESP_OKAY;
 
@@ -197,8 +206,9 @@ module ltm_regs
 
   // Commit
   // The committed set changes only here, while no copy is pending or running,
-  // and the core reads it only while a copy runs. The paths from these flops
-  // into the core clock therefore never change while they are read.
+  // or on a register reset, which restarts a copy in progress. The core reads
+  // it only while a copy runs, so the paths from these flops into the core
+  // clock never change while they are read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       committed_width <= WIDTH_RESET;

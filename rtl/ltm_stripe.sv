@@ -41,8 +41,8 @@ module ltm_stripe
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [3:0][DEPTH-1:0][PIXEL_BITS-1:0] fifo_data;
-  logic [DEPTH-1:0][1:0]                 fifo_marks;
+  logic [3:0][PIXEL_BITS-1:0]            fifo_head;
+  logic [1:0]                            fifo_marks [DEPTH];
   logic [3:0][POINTER_BITS-1:0]          write_pointer;
   logic [POINTER_BITS-1:0]               read_pointer;
   logic [3:0][POINTER_BITS:0]            occupancy;
@@ -69,12 +69,16 @@ module ltm_stripe
   for (genvar lane = 0; lane < 4; lane++) begin : g_fifo
     assign fifo_empty[lane] = occupancy[lane] == '0;
 
+    logic [PIXEL_BITS-1:0] fifo_data [DEPTH];
+
     // Store the pixels of this lane
     always_ff @(posedge clk) begin
       if (lane_out_valid[lane]) begin
-        fifo_data[lane][write_pointer[lane]] <= lane_out_data[lane];
+        fifo_data[write_pointer[lane]] <= lane_out_data[lane];
       end
     end
+
+    assign fifo_head[lane] = fifo_data[read_pointer];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -119,9 +123,7 @@ module ltm_stripe
 
   always_ff @(posedge clk) begin
     if (output_load) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        m_axis_tdata[PIXEL_BITS*lane+:PIXEL_BITS] <= fifo_data[lane][read_pointer];
-      end
+      m_axis_tdata <= fifo_head;
       m_axis_tuser <= fifo_marks[read_pointer][1];
       m_axis_tlast <= fifo_marks[read_pointer][0];
     end

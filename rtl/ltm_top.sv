@@ -143,6 +143,7 @@ module ltm_top
     .clk              (reg_clk),
     .rst_n            (reg_reset_n),
     .port_rst_n       (reg_rst_n),
+    .released         (reg_reset_core_n),
     .s_axil_awaddr    (s_axil_awaddr),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),
