@@ -21,10 +21,10 @@ module lane_edge_buffer
   output logic [3:0]                 request_row,
   output logic                       outstanding,
   output logic                       ready,
-  output logic [BINS*128-1:0]        column
+  output logic [BINS*64-1:0]         column
 );
 
-  localparam int HALF_BITS = BINS * 64;
+  localparam int HALF_BITS = BINS * 32;
   localparam int WORDS = HALF_BITS / XCHG_DATA_BITS;
   localparam logic [4:0] NO_ROW = 5'h10;
 
