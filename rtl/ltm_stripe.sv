@@ -24,6 +24,12 @@ module ltm_stripe
   output logic                       m_axis_tlast,
   output logic                       m_axis_tuser,
 
+  // configuration words as broadcast, and lane status after the foot station
+  input  logic                       cfg_valid,
+  input  logic [CFG_ADDR_BITS-1:0]   cfg_addr,
+  input  logic [CFG_DATA_BITS-1:0]   cfg_data,
+  input  logic [3:0]                 lane_busy,
+
   // towards the lanes, before the foot station
   output logic                       lane_in_valid,
   output logic [3:0][PIXEL_BITS-1:0] lane_in_data,
@@ -51,8 +57,86 @@ module ltm_stripe
   logic                                  output_load;
   logic                                  output_valid;
 
+  // Track the frame geometry that the lanes run
+  // The lanes take a set only from a complete copy, so the top does the same.
+  logic [WIDTH_BITS-1:0]  copy_width;
+  logic [HEIGHT_BITS-1:0] copy_height;
+  logic [WIDTH_BITS-1:0]  frame_width;
+  logic [HEIGHT_BITS-1:0] frame_height;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_width <= WIDTH_BITS'(1024);
+      copy_height <= HEIGHT_BITS'(2560);
+      frame_width <= WIDTH_BITS'(1024);
+      frame_height <= HEIGHT_BITS'(2560);
+    end else if (cfg_valid) begin
+      if (cfg_addr == CFG_ADDR_BITS'(CFG_WIDTH)) copy_width <= cfg_data[WIDTH_BITS-1:0];
+      if (cfg_addr == CFG_ADDR_BITS'(CFG_HEIGHT)) copy_height <= cfg_data[HEIGHT_BITS-1:0];
+      if (cfg_addr == CFG_ADDR_BITS'(CFG_WORDS - 1)) begin
+        frame_width <= copy_width;
+        frame_height <= copy_height;
+      end
+    end
+  end
+
+  // Count the beats of a frame as the lanes do
+  // After the last beat of a frame the input stays closed until every lane has
+  // flushed and finished, so that no beat of the next frame waits inside.
+  typedef enum logic [1:0] {
+    GATE_IDLE,
+    GATE_FRAME,
+    GATE_WAIT
+  } gate_t;
+
+  gate_t                  gate;
+  logic [X_BITS-1:0]      beat_x;
+  logic [Y_BITS-1:0]      beat_y;
+  logic                   beat_taken;
+  logic                   line_end;
+  logic                   frame_end;
+
+  assign beat_taken = s_axis_tvalid && s_axis_tready;
+  assign line_end = beat_x == X_BITS'(frame_width - WIDTH_BITS'(1));
+  assign frame_end = line_end && beat_y == Y_BITS'(frame_height - HEIGHT_BITS'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate <= GATE_IDLE;
+      beat_x <= '0;
+      beat_y <= '0;
+    end else begin
+      case (gate)
+        GATE_IDLE: begin
+          if (beat_taken && s_axis_tuser) begin
+            gate <= GATE_FRAME;
+            beat_x <= X_BITS'(1);
+            beat_y <= '0;
+          end
+        end
+        GATE_FRAME: begin
+          if (beat_taken) begin
+            if (frame_end) begin
+              gate <= GATE_WAIT;
+            end else if (line_end) begin
+              beat_x <= '0;
+              beat_y <= beat_y + Y_BITS'(1);
+            end else begin
+              beat_x <= beat_x + X_BITS'(1);
+            end
+          end
+        end
+        default: begin
+          if (lane_busy == '0) begin
+            gate <= GATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
   // Accept a beat only when every lane has room
-  assign s_axis_tready = port_rst_n && &lane_in_ready;
+  assign s_axis_tready = port_rst_n && &lane_in_ready && gate != GATE_WAIT;
   assign lane_in_valid = s_axis_tvalid && s_axis_tready;
   assign lane_in_sof = s_axis_tuser;
   assign lane_in_eol = s_axis_tlast;
