@@ -122,11 +122,16 @@ STATUS:
 bit   name              access  meaning
 ====  ================  ======  =====================================================
 0     COMMIT_PENDING    RO      a commit waits for, or is in, its copy to the lanes
-1     GAINS_VALID       RO      a frame has completed since the last core reset
+1     GAINS_VALID       RO      gains of a frame have been stored since the last core reset
 2     FRAME_ACTIVE      RO      the lanes are inside a frame, its flush or finisher
 8     FRAME_ERROR       W1C     a malformed frame was seen (sticky)
 9     COMMIT_ERROR      W1C     a commit was rejected for its width or height (sticky)
 ====  ================  ======  =====================================================
+
+GAINS_VALID sets when the finisher of the first frame after a core reset
+has stored its gains, which is after that frame's last output beat and
+before FRAME_ACTIVE falls. FRAME_ACTIVE is high from the first beat that
+the lanes take of a frame until they are idle again.
 
 Commit
 ~~~~~~

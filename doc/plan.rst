@@ -149,7 +149,8 @@ gains of the next frame from its grid in these steps.
 
 5. Store both gains of every cell for the next frame, and clear the grid.
 
-Until a first frame has completed after a core reset, every gain is 4,096.
+Until the finisher of a first frame has stored its gains after a core reset,
+every gain is 4,096.
 
 Slicer
 ------
