@@ -1,0 +1,1437 @@
+// Adhafera-LTM top-level testbench
+
+module ltm_tb;
+
+  localparam int CASE_WORDS = 1 << 16;
+  localparam int RESET_CYCLES = 16;
+  localparam int WATCHDOG_CYCLES = 1_000_000;
+  localparam int MAX_ERRORS = 10;
+
+  localparam logic [31:0] ID_VALUE = 32'h4C54_4D08;
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_WIDTH = 12'h010;
+  localparam logic [11:0] ADDR_HEIGHT = 12'h014;
+  localparam logic [11:0] ADDR_CURVE0 = 12'h100;
+  localparam logic [11:0] ADDR_CURVE1 = 12'h180;
+  localparam logic [11:0] ADDR_CURVE2 = 12'h200;
+
+  localparam logic [11:0] UNMAPPED[9] = '{12'h00C, 12'h018, 12'h0FC, 12'h144, 12'h17C, 12'h1C4, 12'h244, 12'h800,
+                                          12'hFFC};
+
+  localparam int COMMIT_PENDING = 0;
+  localparam int GAINS_VALID = 1;
+  localparam int FRAME_ACTIVE = 2;
+  localparam int FRAME_ERROR = 8;
+  localparam int COMMIT_ERROR = 9;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [7:0] TAG_WRITES = 8'hC0;
+  localparam logic [7:0] TAG_READS = 8'hA0;
+  localparam logic [7:0] TAG_FRAME = 8'hF0;
+  localparam logic [7:0] TAG_STREAM = 8'hB0;
+  localparam logic [7:0] TAG_EXPECT = 8'hE0;
+  localparam logic [7:0] TAG_END = 8'hFF;
+
+  localparam int KIND_TEXTURE = 0;
+  localparam int KIND_IMPULSE = 1;
+  localparam int KIND_GRADIENT = 2;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic [63:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tuser = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic m_axis_tlast;
+  logic m_axis_tuser;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic reg_clk_phase;
+  logic [17:0] scan_out;
+
+  ltm_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .reg_clk_phase(reg_clk_phase),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(18'd0),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  string test_name;
+  string sweep_kind;
+  real period_ns;
+  int seed;
+  int errors = 0;
+
+  // Clock
+  int high_ps;
+  int low_ps;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(high_ps * 1ps);
+      clk = 1'b1;
+      #(low_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // Report errors
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= MAX_ERRORS) begin
+      finish_bench();
+    end
+  endtask
+
+  task automatic finish_bench();
+    $display("%s: %0d errors in %0d cycles", test_name, errors, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Timing randomness, independent of the simulator's generator
+  logic [31:0] random_state = 32'h1234_5679;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % limit;
+  endfunction
+
+  // Case file
+  logic [71:0] cases [CASE_WORDS];
+  int case_at = 0;
+
+  function automatic logic [7:0] tag_at(int index);
+    return cases[index][71:64];
+  endfunction
+
+  task automatic expect_tag(input logic [7:0] tag);
+    if (tag_at(case_at) != tag) begin
+      fail($sformatf("case file out of step at word %0d: tag %h, wanted %h", case_at, tag_at(case_at), tag));
+      finish_bench();
+    end
+  endtask
+
+  // Test frames, the same as the generator's
+  function automatic logic [31:0] hash32(logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB_352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846C_A68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [15:0] pixel(int kind, int width, logic [31:0] seed_word, logic [31:0] param,
+                                        int x, int y);
+    logic [31:0] noise;
+    logic [31:0] value;
+    int bits;
+    noise = hash32(32'(y * 4 * width + x) + seed_word);
+    case (kind)
+      KIND_TEXTURE: begin
+        bits = int'(param[4:0]);
+        value = 32'(x) * param[23:16] + 32'(y) * param[15:8];
+        if (bits != 0) begin
+          value += noise >> (32 - bits);
+        end
+      end
+      KIND_IMPULSE: begin
+        value = param[15:0];
+        if (x == int'(seed_word[15:0]) && y == int'(seed_word[31:16])) begin
+          value += 40000;
+        end
+      end
+      default: begin
+        bits = int'(param[11:8]);
+        value = {16'd0, param[7:0], 8'd0} + 32'(x) * param[23:12];
+        if (bits != 0) begin
+          value += ((noise >> (32 - bits)) * 32'(x)) >> 8;
+        end
+      end
+    endcase
+    return value[15:0];
+  endfunction
+
+  // CRC-32 of a row, bytes in little-endian order
+  function automatic logic [31:0] crc_beat(logic [31:0] crc, logic [63:0] data);
+    for (int i = 0; i < 64; i++) begin
+      if (crc[0] ^ data[i]) begin
+        crc = (crc >> 1) ^ 32'hEDB8_8320;
+      end else begin
+        crc = crc >> 1;
+      end
+    end
+    return crc;
+  endfunction
+
+  // Source queue
+  typedef struct packed {
+    logic [63:0] data;
+    logic last;
+    logic user;
+    logic first;
+    logic final_beat;
+  } beat_t;
+
+  beat_t source_queue[$];
+  beat_t source_beat;
+  logic source_abort = 1'b0;
+  int source_gap_percent = 0;
+  int sink_ready_percent = 100;
+  int axi_ready_percent = 100;
+
+  // Monitor state
+  longint cycle = 0;
+  logic reg_edge = 1'b0;
+  logic started = 1'b0;
+  logic source_taken = 1'b0;
+  longint accepted_beats = 0;
+  int frames_accepted = 0;
+  longint frame_first_cycle = 0;
+  int frame_accepted_beats = 0;
+  int span_queue[$];
+  int beats_queue[$];
+  longint last_frame_accept_cycle = 0;
+  logic aw_handshake = 1'b0;
+  logic w_handshake = 1'b0;
+  logic b_handshake = 1'b0;
+  logic ar_handshake = 1'b0;
+  logic r_handshake = 1'b0;
+  int both_reset_cycles = 0;
+  int since_both_reset = 1000;
+  int phase_restart = -1;
+  int phase_restart_seen = -1;
+
+  // Expected output
+  int expect_queue[$];
+  logic expect_active = 1'b0;
+  int expect_data;
+  int expect_format;
+  int expect_rows;
+  int expect_width;
+  int expect_height;
+  int expect_count;
+  logic [31:0] expect_crc;
+  int frames_checked = 0;
+  longint last_output_cycle = 0;
+
+  // Held outputs for the protocol checks
+  logic m_held = 1'b0;
+  logic [65:0] m_held_beat;
+  logic b_held = 1'b0;
+  logic [1:0] b_held_resp;
+  logic r_held = 1'b0;
+  logic [33:0] r_held_data;
+
+  // Register master state
+  typedef enum logic [1:0] {IDLE, ADDRESS, RESPONSE} channel_t;
+  channel_t write_state = IDLE;
+  channel_t read_state = IDLE;
+  logic write_request = 1'b0;
+  logic read_request = 1'b0;
+  logic axi_abort = 1'b0;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  logic [11:0] read_address;
+  logic write_done = 1'b0;
+  logic read_done = 1'b0;
+  logic write_aborted = 1'b0;
+  logic read_aborted = 1'b0;
+  logic [1:0] write_response;
+  logic [1:0] read_response;
+  logic [31:0] read_value;
+  logic aw_pending = 1'b0;
+  logic w_pending = 1'b0;
+  longint write_launch_cycle = 0;
+  longint write_response_cycle = 0;
+
+  // Check every core edge
+  always @(posedge clk) begin
+    cycle++;
+    reg_edge = reg_clk_phase;
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog expired");
+      finish_bench();
+    end
+
+    // Check reset behaviour at the ports
+    if (started && !rst_n) begin
+      if (s_axis_tready) begin
+        fail("s_axis_tready high during core reset");
+      end
+      if (m_axis_tvalid) begin
+        fail("m_axis_tvalid high during core reset");
+      end
+    end
+    if (!rst_n && !reg_rst_n) begin
+      both_reset_cycles++;
+      since_both_reset = 0;
+    end else begin
+      both_reset_cycles = 0;
+      since_both_reset++;
+    end
+    if (started && both_reset_cycles > 8 && reg_clk_phase) begin
+      fail("reg_clk_phase high while both resets are asserted");
+    end
+    if (started && since_both_reset == 1) begin
+      phase_restart = 0;
+    end
+    if (phase_restart >= 0) begin
+      phase_restart++;
+      if (reg_clk_phase) begin
+        if (phase_restart_seen < 0) begin
+          phase_restart_seen = phase_restart;
+        end else if (phase_restart != phase_restart_seen) begin
+          fail($sformatf("register clock restarted %0d cycles after both resets, earlier %0d",
+                         phase_restart, phase_restart_seen));
+        end
+        phase_restart = -1;
+      end else if (phase_restart > 64) begin
+        fail("register clock did not restart after both resets");
+        phase_restart = -1;
+      end
+    end
+
+    // Take input beats
+    source_taken = s_axis_tvalid && s_axis_tready;
+    if (source_taken) begin
+      accepted_beats++;
+      if (source_beat.first) begin
+        frame_first_cycle = cycle;
+        frame_accepted_beats = 0;
+      end
+      frame_accepted_beats++;
+      if (source_beat.final_beat) begin
+        frames_accepted++;
+        span_queue.push_back(int'(cycle - frame_first_cycle + 1));
+        beats_queue.push_back(frame_accepted_beats);
+        last_frame_accept_cycle = cycle;
+      end
+    end
+
+    // Check output beats
+    if (started && rst_n && m_held) begin
+      if (!m_axis_tvalid || {m_axis_tuser, m_axis_tlast, m_axis_tdata} != m_held_beat) begin
+        fail("output beat changed before it was taken");
+      end
+    end
+    m_held = m_axis_tvalid && !m_axis_tready && rst_n;
+    m_held_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    if (m_axis_tvalid && m_axis_tready) begin
+      check_output(m_axis_tdata, m_axis_tlast, m_axis_tuser);
+    end
+
+    // Check register channels at register edges
+    aw_handshake = 1'b0;
+    w_handshake = 1'b0;
+    b_handshake = 1'b0;
+    ar_handshake = 1'b0;
+    r_handshake = 1'b0;
+    if (reg_edge) begin
+      aw_handshake = s_axil_awvalid && s_axil_awready;
+      w_handshake = s_axil_wvalid && s_axil_wready;
+      b_handshake = s_axil_bvalid && s_axil_bready;
+      ar_handshake = s_axil_arvalid && s_axil_arready;
+      r_handshake = s_axil_rvalid && s_axil_rready;
+      if (started && !reg_rst_n && (aw_handshake || w_handshake || b_handshake || ar_handshake || r_handshake)) begin
+        fail("register handshake during register reset");
+      end
+      if (started && reg_rst_n) begin
+        if (b_held && (!s_axil_bvalid || s_axil_bresp != b_held_resp)) begin
+          fail("write response changed before it was taken");
+        end
+        if (r_held && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_held_data)) begin
+          fail("read data changed before it was taken");
+        end
+        if (b_handshake && write_state != RESPONSE) begin
+          fail("write response without a write");
+        end
+        if (r_handshake && read_state != RESPONSE) begin
+          fail("read data without a read");
+        end
+      end
+      b_held = s_axil_bvalid && !s_axil_bready && reg_rst_n;
+      b_held_resp = s_axil_bresp;
+      r_held = s_axil_rvalid && !s_axil_rready && reg_rst_n;
+      r_held_data = {s_axil_rresp, s_axil_rdata};
+    end
+  end
+
+  // Compare one output beat with the expected frame
+  task automatic check_output(input logic [63:0] data, input logic last, input logic user);
+    int x;
+    int y;
+    logic [71:0] expected;
+    last_output_cycle = cycle;
+    if (!expect_active) begin
+      if (expect_queue.size() == 0) begin
+        fail($sformatf("output beat %h without an expected frame", data));
+        return;
+      end
+      expect_data = expect_queue.pop_front();
+      expect_format = int'(cases[expect_data][63:56]);
+      expect_rows = int'(cases[expect_data][47:32]);
+      expect_width = int'(cases[expect_data][31:16]);
+      expect_height = int'(cases[expect_data][15:0]);
+      expect_data++;
+      expect_count = 0;
+      expect_crc = 32'hFFFF_FFFF;
+      expect_active = 1'b1;
+    end
+    x = expect_count % expect_width;
+    y = expect_count / expect_width;
+    if (user != (expect_count == 0) || last != (x == expect_width - 1)) begin
+      fail($sformatf("frame %0d pixel (%0d, %0d): markers tuser %0d tlast %0d", frames_checked, x, y, user, last));
+    end
+    if (y < expect_rows) begin
+      if (expect_format == 0) begin
+        expected = cases[expect_data + expect_count];
+        if (data != expected[63:0]) begin
+          fail($sformatf("frame %0d pixel (%0d, %0d): output %h, expected %h", frames_checked, x, y, data,
+                         expected[63:0]));
+        end
+      end else begin
+        expect_crc = crc_beat(expect_crc, data);
+        if (x == expect_width - 1) begin
+          if ((expect_crc ^ 32'hFFFF_FFFF) != cases[expect_data + y][31:0]) begin
+            fail($sformatf("frame %0d row %0d: CRC %h, expected %h", frames_checked, y,
+                           expect_crc ^ 32'hFFFF_FFFF, cases[expect_data + y][31:0]));
+          end
+          expect_crc = 32'hFFFF_FFFF;
+        end
+      end
+    end
+    expect_count++;
+    if (expect_count == expect_width * expect_height) begin
+      expect_active = 1'b0;
+      frames_checked++;
+    end
+  endtask
+
+  // Drive the ports half a cycle after each edge
+  always @(negedge clk) begin
+    drive_source();
+    drive_sink();
+    drive_registers();
+  end
+
+  task automatic drive_source();
+    if (source_abort) begin
+      source_abort = 1'b0;
+      s_axis_tvalid = 1'b0;
+      return;
+    end
+    if (s_axis_tvalid && !source_taken) begin
+      return;
+    end
+    source_taken = 1'b0;
+    if (source_queue.size() != 0 && random_below(100) >= source_gap_percent) begin
+      source_beat = source_queue.pop_front();
+      s_axis_tdata = source_beat.data;
+      s_axis_tlast = source_beat.last;
+      s_axis_tuser = source_beat.user;
+      s_axis_tvalid = 1'b1;
+    end else begin
+      s_axis_tvalid = 1'b0;
+    end
+  endtask
+
+  task automatic drive_sink();
+    m_axis_tready = random_below(100) < sink_ready_percent;
+  endtask
+
+  // Launch register transfers only after register-clock edges, or during a register reset
+  task automatic drive_registers();
+    if (axi_abort) begin
+      axi_abort = 1'b0;
+      if (write_state != IDLE) begin
+        write_aborted = 1'b1;
+        write_done = 1'b1;
+      end
+      if (read_state != IDLE) begin
+        read_aborted = 1'b1;
+        read_done = 1'b1;
+      end
+      write_state = IDLE;
+      read_state = IDLE;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      return;
+    end
+    if (!(reg_edge || !reg_rst_n)) begin
+      return;
+    end
+
+    // Write channel
+    case (write_state)
+      IDLE: begin
+        if (write_request) begin
+          write_request = 1'b0;
+          s_axil_awaddr = write_address;
+          s_axil_wdata = write_data;
+          s_axil_wstrb = write_strobe;
+          case (random_below(3))
+            0: begin
+              aw_pending = 1'b0;
+              w_pending = 1'b1;
+            end
+            1: begin
+              aw_pending = 1'b1;
+              w_pending = 1'b0;
+            end
+            default: begin
+              aw_pending = 1'b0;
+              w_pending = 1'b0;
+            end
+          endcase
+          s_axil_awvalid = !aw_pending;
+          s_axil_wvalid = !w_pending;
+          write_launch_cycle = cycle;
+          write_state = ADDRESS;
+        end
+      end
+      ADDRESS: begin
+        if (aw_handshake) begin
+          s_axil_awvalid = 1'b0;
+        end
+        if (w_handshake) begin
+          s_axil_wvalid = 1'b0;
+        end
+        if (aw_pending) begin
+          aw_pending = 1'b0;
+          s_axil_awvalid = 1'b1;
+        end else if (w_pending) begin
+          w_pending = 1'b0;
+          s_axil_wvalid = 1'b1;
+        end
+        if (!s_axil_awvalid && !s_axil_wvalid && !aw_pending && !w_pending) begin
+          write_state = RESPONSE;
+        end
+      end
+      default: begin
+        if (b_handshake) begin
+          write_response = s_axil_bresp;
+          write_response_cycle = cycle;
+          write_done = 1'b1;
+          write_state = IDLE;
+        end
+      end
+    endcase
+    s_axil_bready = random_below(100) < axi_ready_percent;
+
+    // Read channel
+    case (read_state)
+      IDLE: begin
+        if (read_request) begin
+          read_request = 1'b0;
+          s_axil_araddr = read_address;
+          s_axil_arvalid = 1'b1;
+          read_state = ADDRESS;
+        end
+      end
+      ADDRESS: begin
+        if (ar_handshake) begin
+          s_axil_arvalid = 1'b0;
+          read_state = RESPONSE;
+        end
+      end
+      default: begin
+        if (r_handshake) begin
+          read_value = s_axil_rdata;
+          read_response = s_axil_rresp;
+          read_done = 1'b1;
+          read_state = IDLE;
+        end
+      end
+    endcase
+    s_axil_rready = random_below(100) < axi_ready_percent;
+  endtask
+
+  // Step the scenario a little after each falling edge, after the drivers
+  task automatic step(input int count = 1);
+    repeat (count) begin
+      @(negedge clk);
+      #(100ps);
+    end
+  endtask
+
+  task automatic wait_write(input int limit);
+    int waited;
+    waited = 0;
+    while (!write_done) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timed out waiting for the write response from %h", write_address));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_read(input int limit);
+    int waited;
+    waited = 0;
+    while (!read_done) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timed out waiting for the read data from %h", read_address));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Register transfers
+  task automatic write_start(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_done = 1'b0;
+    write_aborted = 1'b0;
+    write_request = 1'b1;
+  endtask
+
+  task automatic write_wait(output logic [1:0] response, input int limit = 2000);
+    wait_write(limit);
+    response = write_aborted ? 2'bxx : write_response;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                       input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    write_start(address, data, strobe);
+    write_wait(response);
+    if (response !== expected) begin
+      fail($sformatf("write %h to %h: response %b, expected %b", data, address, response, expected));
+    end
+  endtask
+
+  task automatic read_start(input logic [11:0] address);
+    read_address = address;
+    read_done = 1'b0;
+    read_aborted = 1'b0;
+    read_request = 1'b1;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] value);
+    read_start(address);
+    wait_read(2000);
+    value = read_value;
+    if (read_aborted) begin
+      fail($sformatf("read of %h aborted", address));
+    end else if (read_response != OKAY) begin
+      fail($sformatf("read of %h: response %b", address, read_response));
+    end
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] value;
+    read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("read of %h: %h, expected %h", address, value & mask, expected & mask));
+    end
+  endtask
+
+  task automatic check_status(input int bit_index, input logic expected);
+    check_read(ADDR_STATUS, 32'(expected) << bit_index, 32'd1 << bit_index);
+  endtask
+
+  task automatic commit(input logic [1:0] expected = OKAY);
+    write(ADDR_CONTROL, 32'd1, 4'hF, expected);
+  endtask
+
+  // Poll the status until the lanes have taken the committed set
+  task automatic wait_commit_done();
+    logic [31:0] status;
+    for (int poll = 0; poll < 2000; poll++) begin
+      read(ADDR_STATUS, status);
+      if (!status[COMMIT_PENDING]) begin
+        return;
+      end
+    end
+    fail("commit still pending");
+    finish_bench();
+  endtask
+
+  // Poll the status until the lanes are between frames with nothing pending
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int poll = 0; poll < 5000; poll++) begin
+      read(ADDR_STATUS, status);
+      if (!status[COMMIT_PENDING] && !status[FRAME_ACTIVE]) begin
+        return;
+      end
+    end
+    fail("lanes not idle");
+    finish_bench();
+  endtask
+
+  // Sections of the case file
+  task automatic case_writes();
+    int count;
+    expect_tag(TAG_WRITES);
+    count = int'(cases[case_at][31:0]);
+    case_at++;
+    for (int i = 0; i < count; i++) begin
+      write(cases[case_at][59:48], cases[case_at][31:0], cases[case_at][35:32]);
+      case_at++;
+    end
+  endtask
+
+  task automatic case_reads();
+    int count;
+    expect_tag(TAG_READS);
+    count = int'(cases[case_at][31:0]);
+    case_at++;
+    for (int i = 0; i < count; i++) begin
+      check_read(cases[case_at][59:48], cases[case_at][31:0]);
+      case_at++;
+    end
+  endtask
+
+  function automatic int expect_words(int at);
+    int rows;
+    int width;
+    rows = int'(cases[at][47:32]);
+    width = int'(cases[at][31:16]);
+    return 1 + (cases[at][63:56] == 0 ? rows * width : rows);
+  endfunction
+
+  task automatic queue_expect();
+    expect_tag(TAG_EXPECT);
+    expect_queue.push_back(case_at);
+    case_at += expect_words(case_at);
+  endtask
+
+  int frame_width;
+  int frame_height;
+  int frame_rows;
+
+  // Queue a generated frame and its expected output
+  task automatic send_frame();
+    int kind;
+    logic [31:0] frame_seed;
+    logic [31:0] param;
+    beat_t beat;
+    expect_tag(TAG_FRAME);
+    kind = int'(cases[case_at][63:56]);
+    frame_rows = int'(cases[case_at][47:32]);
+    frame_width = int'(cases[case_at][31:16]);
+    frame_height = int'(cases[case_at][15:0]);
+    param = cases[case_at + 1][63:32];
+    frame_seed = cases[case_at + 1][31:0];
+    case_at += 2;
+    queue_expect();
+    for (int y = 0; y < frame_rows; y++) begin
+      for (int x = 0; x < frame_width; x++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          beat.data[16 * lane +: 16] = pixel(kind, frame_width, frame_seed, param, lane * frame_width + x, y);
+        end
+        beat.last = x == frame_width - 1;
+        beat.user = x == 0 && y == 0;
+        beat.first = beat.user;
+        beat.final_beat = beat.last && y == frame_height - 1;
+        source_queue.push_back(beat);
+      end
+    end
+    $display("cycle %0d: frame %0dx%0d kind %0d seed %h, %0d rows", cycle, frame_width, frame_height, kind,
+             frame_seed, frame_rows);
+  endtask
+
+  // Queue explicit beats and the frames that they complete
+  logic stream_error;
+
+  task automatic send_stream();
+    int count;
+    int frames;
+    beat_t beat;
+    expect_tag(TAG_STREAM);
+    count = int'(cases[case_at][63:32]);
+    frames = int'(cases[case_at][31:16]);
+    stream_error = cases[case_at][0];
+    case_at++;
+    for (int i = 0; i < count; i++) begin
+      beat.data = cases[case_at][63:0];
+      beat.last = cases[case_at][64];
+      beat.user = cases[case_at][65];
+      beat.first = 1'b0;
+      beat.final_beat = 1'b0;
+      source_queue.push_back(beat);
+      case_at++;
+    end
+    for (int i = 0; i < frames; i++) begin
+      queue_expect();
+    end
+    $display("cycle %0d: stream of %0d beats, %0d frames", cycle, count, frames);
+  endtask
+
+  // Wait until every queued beat has gone in and every expected frame has come out
+  // Give up when neither input nor output has moved for a long time
+  localparam int STUCK_CYCLES = 30_000;
+
+  task automatic wait_traffic();
+    int waited;
+    longint last_in;
+    int last_out;
+    waited = 0;
+    last_in = accepted_beats;
+    last_out = expect_count;
+    while (source_queue.size() != 0 || s_axis_tvalid || expect_queue.size() != 0 || expect_active) begin
+      step();
+      waited++;
+      if (accepted_beats != last_in || expect_count != last_out) begin
+        waited = 0;
+        last_in = accepted_beats;
+        last_out = expect_count;
+      end
+      if (waited > STUCK_CYCLES) begin
+        fail($sformatf("traffic stuck: %0d beats to send, %0d frames to come, %0d of the current frame out, tready %b, tvalid %b",
+                       source_queue.size(), expect_queue.size() + int'(expect_active), expect_count, s_axis_tready,
+                       m_axis_tvalid));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input longint target);
+    int waited;
+    waited = 0;
+    while (accepted_beats < target) begin
+      step();
+      waited++;
+      if (waited > STUCK_CYCLES) begin
+        fail("input stuck");
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_frames_accepted(input int target);
+    int waited;
+    waited = 0;
+    while (frames_accepted < target) begin
+      step();
+      waited++;
+      if (waited > STUCK_CYCLES) begin
+        fail("input stuck");
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_input_ready(input int limit = 20_000);
+    logic ready;
+    int waited;
+    waited = 0;
+    while (!s_axis_tready) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail("s_axis_tready stays low");
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Drop queued traffic when a core reset ends it
+  task automatic abort_traffic();
+    source_queue.delete();
+    source_abort = 1'b1;
+    expect_queue.delete();
+    expect_active = 1'b0;
+  endtask
+
+  // Resets
+  task automatic reset_assert(input logic core, input logic registers);
+    if (registers) begin
+      reg_rst_n = 1'b0;
+      axi_abort = 1'b1;
+    end
+    if (core) begin
+      rst_n = 1'b0;
+      abort_traffic();
+    end
+  endtask
+
+  task automatic reset_release();
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic reset(input logic core, input logic registers);
+    reset_assert(core, registers);
+    step(RESET_CYCLES);
+    reset_release();
+  endtask
+
+  task automatic start();
+    random_state ^= 32'(seed) * 32'h9E37_79B9;
+    if (random_state == 0) begin
+      random_state = 32'h1234_5679;
+    end
+    step(RESET_CYCLES);
+    started = 1'b1;
+    reset_release();
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    wait_input_ready();
+    $display("cycle %0d: out of reset", cycle);
+  endtask
+
+  // Full rate: every frame since the last call went in at one beat a cycle
+  task automatic check_full_rate(input string what);
+    while (span_queue.size() != 0) begin
+      int span;
+      int beats;
+      span = span_queue.pop_front();
+      beats = beats_queue.pop_front();
+      if (span != beats) begin
+        fail($sformatf("%s: frame of %0d beats took %0d cycles", what, beats, span));
+      end
+    end
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int span;
+    int beats;
+    real rate;
+    case_writes();
+    commit();
+    wait_commit_done();
+    repeat (3) begin
+      send_frame();
+    end
+    wait_traffic();
+    while (span_queue.size() != 0) begin
+      span = span_queue.pop_front();
+      beats = beats_queue.pop_front();
+      $display("frame of %0d beats taken in %0d cycles", beats, span);
+      if (span != beats) begin
+        fail("workload frame stalled");
+      end
+    end
+    rate = 4.0 * beats / (span * period_ns);
+    $display("FIGURE gpixel_per_s %.4f", rate);
+    check_status(GAINS_VALID, 1'b1);
+    check_status(FRAME_ERROR, 1'b0);
+  endtask
+
+  task automatic run_frames();
+    case_writes();
+    commit();
+    wait_commit_done();
+    repeat (3) begin
+      send_frame();
+    end
+    wait_traffic();
+    check_full_rate("W = 32");
+
+    // Commits while idle apply to the next frame
+    $display("cycle %0d: geometry changes between frames", cycle);
+    case_writes();
+    wait_idle();
+    commit();
+    wait_commit_done();
+    send_frame();
+    wait_traffic();
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    send_frame();
+    wait_traffic();
+    check_full_rate("H = 48");
+
+    // Gradient across the four stripes
+    $display("cycle %0d: gradient", cycle);
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    send_frame();
+    wait_traffic();
+
+    // Impulse at unity gains
+    $display("cycle %0d: impulse after a core reset", cycle);
+    reset(1'b1, 1'b0);
+    wait_input_ready();
+    check_status(GAINS_VALID, 1'b0);
+    send_frame();
+    wait_traffic();
+    check_status(GAINS_VALID, 1'b1);
+  endtask
+
+  task automatic run_config();
+    logic [1:0] response;
+    longint frames_before;
+
+    // Reset values and register behaviour
+    $display("cycle %0d: registers", cycle);
+    case_reads();
+    check_read(ADDR_STATUS, 32'd0);
+    foreach (UNMAPPED[i]) begin
+      write(UNMAPPED[i], 32'hFFFF_FFFF);
+      check_read(UNMAPPED[i], 32'd0);
+    end
+    write(ADDR_ID, 32'd0);
+    check_read(ADDR_ID, ID_VALUE);
+    write(ADDR_WIDTH, 32'hFFFF_FF48, 4'b0001);
+    check_read(ADDR_WIDTH, 32'h448);
+    write(ADDR_WIDTH, 32'h1234_5678, 4'b0100);
+    check_read(ADDR_WIDTH, 32'h448);
+    write(ADDR_WIDTH, 32'h0000_0200, 4'b0010);
+    check_read(ADDR_WIDTH, 32'h248);
+    write(ADDR_WIDTH, 32'hFFFF_FFFF);
+    check_read(ADDR_WIDTH, 32'h7FF);
+    write(ADDR_HEIGHT, 32'hFFFF_FFFF);
+    check_read(ADDR_HEIGHT, 32'hFFF);
+    write(ADDR_CURVE2 + 12'd20, 32'h0000_ABCD, 4'b0011);
+    check_read(ADDR_CURVE2 + 12'd20, 32'hBCD);
+    write(ADDR_CURVE2 + 12'd20, 32'h0000_0100, 4'b0010);
+    check_read(ADDR_CURVE2 + 12'd20, 32'h1CD);
+    write(ADDR_CURVE0 + 12'd64, 32'hFFFF_FFFF);
+    check_read(ADDR_CURVE0 + 12'd64, 32'h1FF);
+    write(ADDR_CURVE1, 32'd5, 4'b0000);
+    check_read(ADDR_CURVE1, 32'd256);
+    write(ADDR_CONTROL, 32'd1, 4'b1110);
+    write(ADDR_STATUS, 32'h0000_0007);
+    check_read(ADDR_STATUS, 32'd0);
+    check_read(ADDR_CONTROL, 32'd0);
+
+    // First frame
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    wait_traffic();
+
+    // Rejected commits
+    $display("cycle %0d: rejected commits", cycle);
+    repeat (7) begin
+      case_writes();
+      commit(SLVERR);
+      check_read(ADDR_STATUS, 32'd1 << COMMIT_ERROR, 32'h0000_0301);
+      write(ADDR_STATUS, 32'd1 << COMMIT_ERROR, 4'b0001);
+      check_status(COMMIT_ERROR, 1'b1);
+      write(ADDR_STATUS, 32'd1 << COMMIT_ERROR, 4'b0010);
+      check_status(COMMIT_ERROR, 1'b0);
+    end
+    case_writes();
+    send_frame();
+    wait_traffic();
+
+    // Commit in mid-frame, then writes after it
+    $display("cycle %0d: commit in mid-frame", cycle);
+    case_writes();
+    send_frame();
+    wait_accepted(accepted_beats + frame_width * frame_height / 2);
+    commit();
+    check_status(COMMIT_PENDING, 1'b1);
+    check_status(FRAME_ACTIVE, 1'b1);
+    case_writes();
+    wait_traffic();
+    wait_commit_done();
+    send_frame();
+    wait_traffic();
+
+    // Commit at the frame boundary, with the next frame waiting
+    $display("cycle %0d: commit at the frame boundary", cycle);
+    frames_before = frames_accepted;
+    send_frame();
+    wait_frames_accepted(frames_before + 1);
+    write_start(ADDR_CONTROL, 32'd1);
+    send_frame();
+    write_wait(response);
+    if (response != OKAY) begin
+      fail("commit at the frame boundary not accepted");
+    end
+    wait_traffic();
+
+    // Commit held behind a pending one
+    $display("cycle %0d: commit held behind a pending one", cycle);
+    case_writes();
+    frames_before = frames_accepted;
+    send_frame();
+    wait_accepted(accepted_beats + frame_width * frame_height / 8);
+    commit();
+    case_writes();
+    if (frames_accepted != frames_before) begin
+      fail("frame ended before the second commit");
+    end
+    write_start(ADDR_CONTROL, 32'd1);
+    wait_traffic();
+    write_wait(response, 20_000);
+    if (response != OKAY) begin
+      fail("held commit not accepted");
+    end
+    if (write_response_cycle <= last_output_cycle) begin
+      fail("held commit answered before its frame had ended");
+    end
+    wait_commit_done();
+    send_frame();
+    wait_traffic();
+
+    // Register reset during the copy
+    $display("cycle %0d: register reset during the copy", cycle);
+    case_writes();
+    wait_idle();
+    commit();
+    wait_ready_low();
+    step(20);
+    reset(1'b0, 1'b1);
+    wait_input_ready();
+    case_reads();
+    check_read(ADDR_STATUS, 32'd0, 32'h0000_0301);
+    send_frame();
+    wait_checked_rows(2);
+    reset(1'b1, 1'b0);
+    wait_input_ready();
+
+    // Normal operation afterwards
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    send_frame();
+    wait_traffic();
+    check_status(FRAME_ERROR, 1'b0);
+  endtask
+
+  task automatic wait_ready_low();
+    int waited;
+    waited = 0;
+    while (s_axis_tready) begin
+      step();
+      waited++;
+      if (waited > 1000) begin
+        fail("no configuration copy seen after the commit");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_checked_rows(input int rows);
+    int waited;
+    waited = 0;
+    while (!(expect_active && expect_count >= rows * expect_width)) begin
+      step();
+      waited++;
+      if (waited > STUCK_CYCLES) begin
+        fail($sformatf("fewer than %0d rows out", rows));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic run_stalls();
+    source_gap_percent = 10 + random_below(30);
+    sink_ready_percent = 40 + random_below(50);
+    axi_ready_percent = 50 + random_below(40);
+    $display("source gaps %0d%%, sink ready %0d%%, register ready %0d%%", source_gap_percent, sink_ready_percent,
+             axi_ready_percent);
+    case_writes();
+    commit();
+    wait_commit_done();
+    repeat (3) begin
+      send_frame();
+    end
+    wait_traffic();
+    sink_ready_percent = 10 + random_below(30);
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    send_frame();
+    wait_traffic();
+    source_gap_percent = 60;
+    sink_ready_percent = 95;
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    send_frame();
+    wait_traffic();
+    check_status(FRAME_ERROR, 1'b0);
+  endtask
+
+  task automatic run_framing();
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    wait_traffic();
+    check_status(FRAME_ERROR, 1'b0);
+    while (tag_at(case_at) == TAG_STREAM) begin
+      send_stream();
+      wait_traffic();
+      step(20);
+      check_status(FRAME_ERROR, stream_error);
+      write(ADDR_STATUS, 32'd1 << FRAME_ERROR);
+      check_status(FRAME_ERROR, 1'b0);
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [1:0] response;
+    logic [31:0] value;
+    logic [63:0] first_data;
+
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    wait_traffic();
+
+    // Core reset in mid-frame; a beat and a read are offered as it ends
+    $display("cycle %0d: core reset in mid-frame", cycle);
+    sink_ready_percent = 70;
+    send_frame();
+    wait_accepted(accepted_beats + frame_width * 8 + random_below(frame_width * 6));
+    reset_assert(1'b1, 1'b0);
+    step();
+    send_frame();
+    sink_ready_percent = 100;
+    step(RESET_CYCLES - 1);
+    reset_release();
+    case_reads();
+    check_status(GAINS_VALID, 1'b0);
+    wait_traffic();
+    send_frame();
+    wait_traffic();
+
+    // Register reset in mid-frame; a write is offered as it ends
+    $display("cycle %0d: register reset in mid-frame", cycle);
+    send_frame();
+    wait_accepted(accepted_beats + frame_width * 4 + random_below(frame_width * 6));
+    read_start(ADDR_STATUS);
+    step(random_below(4));
+    reset_assert(1'b0, 1'b1);
+    step();
+    expect_tag(TAG_WRITES);
+    write_start(cases[case_at + 1][59:48], cases[case_at + 1][31:0]);
+    case_at += 2;
+    step(RESET_CYCLES - 1);
+    reset_release();
+    write_wait(response);
+    if (response != OKAY) begin
+      fail("write after the register reset failed");
+    end
+    case_reads();
+    wait_traffic();
+    send_frame();
+    wait_traffic();
+
+    // Minimum-length resets from random states
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      logic core;
+      logic registers;
+      core = iteration % 3 != 1;
+      registers = iteration % 3 != 0;
+      $display("cycle %0d: random-state reset, core %0d, register %0d", cycle, core, registers);
+      case_writes();
+      commit();
+      wait_commit_done();
+      case_writes();
+      sink_ready_percent = 30 + random_below(70);
+      source_gap_percent = random_below(40);
+      send_frame();
+      wait_accepted(accepted_beats + 1 + random_below(frame_width * frame_height - 8));
+      step(random_below(3));
+      reset(core, registers);
+      sink_ready_percent = 100;
+      source_gap_percent = 0;
+      if (!core) begin
+        wait_traffic();
+      end
+      wait_input_ready();
+      case_reads();
+      if (core) begin
+        check_status(GAINS_VALID, 1'b0);
+      end
+      case_writes();
+      commit();
+      wait_commit_done();
+      send_frame();
+      wait_traffic();
+    end
+  endtask
+
+  // A reset at every cycle of a commit and of the copy that it starts
+  task automatic run_sweep();
+    logic core;
+    logic registers;
+    logic [1:0] response;
+    longint launched;
+    int transfer_cycles;
+    int offset;
+
+    core = sweep_kind != "reg";
+    registers = sweep_kind != "core";
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    send_frame();
+    wait_traffic();
+
+    // Measure the commit and its copy without a reset
+    wait_idle();
+    write_start(ADDR_CONTROL, 32'd1);
+    while (!s_axil_awvalid && !s_axil_wvalid) begin
+      step();
+    end
+    launched = cycle;
+    write_wait(response);
+    wait_ready_low();
+    wait_input_ready();
+    transfer_cycles = int'(cycle - launched);
+    $display("commit and copy take %0d cycles", transfer_cycles);
+
+    offset = 0;
+    while (offset <= transfer_cycles + 2) begin
+      if (tag_at(case_at) != TAG_WRITES) begin
+        fail($sformatf("the cases cover %0d offsets, the transfer needs %0d", offset, transfer_cycles + 3));
+        return;
+      end
+      case_writes();
+      wait_idle();
+      write_start(ADDR_CONTROL, 32'd1);
+      while (!s_axil_awvalid && !s_axil_wvalid) begin
+        step();
+      end
+      step(offset);
+      reset(core, registers);
+      write_wait(response);
+      if (!registers && response != OKAY) begin
+        fail($sformatf("offset %0d: commit failed across a core reset", offset));
+      end
+      wait_input_ready();
+      wait_commit_done();
+      case_reads();
+      case_writes();
+      commit();
+      wait_commit_done();
+      if (tag_at(case_at) == TAG_FRAME) begin
+        $display("cycle %0d: offset %0d", cycle, offset);
+        send_frame();
+        wait_traffic();
+      end
+      offset++;
+    end
+  endtask
+
+  // Scenario
+  initial begin
+    string file;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("kind=%s", sweep_kind)) begin
+      sweep_kind = "core";
+    end
+    file = test_name == "sweep" ? {"tests/cases/sweep_", sweep_kind, ".hex"} : {"tests/cases/", test_name, ".hex"};
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      cases[i] = {TAG_END, 64'd0};
+    end
+    $readmemh(file, cases);
+    $display("%s: cases from %s, seed %0d, clock %.3f ns", test_name, file, seed, period_ns);
+    start();
+    case (test_name)
+      "workload": run_workload();
+      "frames": run_frames();
+      "config": run_config();
+      "stalls": run_stalls();
+      "framing": run_framing();
+      "resets": run_resets();
+      "sweep": run_sweep();
+      default: fail({"unknown test ", test_name});
+    endcase
+    step(50);
+    if (errors == 0 && m_axis_tvalid) begin
+      fail("output beat left over");
+    end
+    $display("%0d frames checked", frames_checked);
+    finish_bench();
+  end
+
+endmodule
