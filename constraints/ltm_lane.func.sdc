@@ -1,0 +1,32 @@
+# Adhafera-LTM lane, functional mode
+
+# Core clock
+create_clock -name core_clk -period 943 [get_ports clk]
+
+# Hold the test controls
+# scan_mode selects the functional clocks and reset paths, so it is held at 0.
+set_case_analysis 0 [get_ports scan_mode]
+set scan_en_free [expr {[info exists ::env(LTM_SCAN_EN_FREE)] && $::env(LTM_SCAN_EN_FREE)}]
+if {!$scan_en_free} {
+  # scan_en is 0 in functional operation, which leaves the shift paths to the shift mode.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/ltm_common.sdc
+
+# Budget the spine ports
+# Every lane port meets a spine station register on the other side, and each
+# side owns half of the period after uncertainty. The station that launches
+# into the lane is clocked no earlier than the lane's mean arrival, so the
+# shortest outside delay is the station's fast clock-to-output.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set inputs [get_ports -filter "direction == input" {rst_n px_* cfg_* xchg_* scan_in}]
+if {$scan_en_free} {
+  set inputs [concat $inputs [get_ports scan_en]]
+}
+set outputs [all_outputs]
+set_input_delay {*}$core -max 460 $inputs
+set_input_delay {*}$core -min 25 $inputs
+set_output_delay {*}$core -max 460 $outputs
+set_output_delay {*}$core -min 0 $outputs

@@ -1,0 +1,353 @@
+Floorplan, power and clocks
+===========================
+
+The lane partition ``ltm_lane`` is hardened once and placed four times in
+``ltm_top``, two mirrored pairs either side of a vertical spine. Each lane is
+1.5 times as tall as it is wide, holds its 20 macros in four columns that
+stand flush with its top edge, and has every signal pin on its spine edge
+within the lowest 70 um. This section gives the sizes, the pin order, the
+power grid, the port budgets of the lane and the clock plan, and shows how to
+run the flow through placement.
+
+All coordinates of the lane are master coordinates, with the spine edge on
+the east. Sizes are in um, times in ps.
+
+Lane outline
+------------
+
+The outline follows from the area that placement measures, at 54% of the
+outline for standard cells and macros together. The first synthesis of the
+complete lane RTL and its placement gave these figures (flat, slow corner).
+
+===============================================  ============
+item                                             value
+===============================================  ============
+cells after synthesis                            81,258
+flops                                            10,575
+standard-cell area after synthesis               10,238 um2
+standard-cell area after placement, taps too     10,980 um2
+scan flops in place of plain flops               +771 um2
+macro area (8 + 8 + 4 macros)                    9,310 um2
+outline                                          159.84 x 239.76 um
+utilization at placement                         53%
+utilization with scan flops                      55%
+===============================================  ============
+
+The scan growth is 0.073 um2 for each flop (SDFHx1 against DFFHQNx1), and
+scan insertion is not yet part of the flow, so the outline is set between the
+two cases. The width is a multiple of the 0.432 um grid of sites and M5
+tracks and the height of the 2.16 um grid of rows and M4 tracks, and the
+height is 1.5 times the width.
+
+.. note::
+
+   The lane RTL measured here is three times the planned 26,000 cells and
+   over the specification's ceiling of 52,000 cells, so the outline is far
+   larger than the planned 128 um by 192 um. The outline is fitted again from
+   the measured area at RTL freeze.
+
+The core stands 0.432 um (eight sites) inside the west and east edges and
+0.54 um (two rows) inside the south and north edges, so that no rail touches
+the outline and the outermost rails keep their vias.
+
+Macro columns
+-------------
+
+The macros stand in four columns, flush with the top of the core. Every
+macro has its pins on the west edge of its master, so a column whose pins
+face east is mirrored (``MY``). The splat banks are half as wide as the gain
+banks and keep their backs in line with the gain banks, so the grid channel
+is 16.72 um wider beside the splat banks than beside the gain banks.
+
+==============  ============================================  ===========  ======  ==========
+column          contents, top to bottom                       orientation  pins    width
+==============  ============================================  ===========  ======  ==========
+grid, west      splat banks of bins 0 to 3, gain banks 0, 1   ``MY``       east    16.72
+grid channel    splat units, finisher, slicer, exchange                            see below
+grid, east      splat banks of bins 4 to 7, gain banks 2, 3   ``R0``       west    16.72
+line stores     line stores 0 to 3                            ``MY``       east    16.72
+pixel channel   pyramid, remap, collapse                                           see below
+line stores     line stores 4 to 7                            ``R0``       west    16.72
+port strip      ingress, egress, configuration                                     the rest
+==============  ============================================  ===========  ======  ==========
+
+The east grid column and the west line-store column stand back to back. A
+grid column is 177.6 um tall (four splat banks of 33.6 um and two gain banks
+of 21.6 um) and a line-store column 168 um (four stores of 42 um). The
+corridor below the columns joins both channels to the port strip and the pin
+cluster.
+
+The channels share the free width in the ratio of the logic that they hold,
+so that both are filled to about the same density. The logic of each unit
+comes from a hierarchical synthesis of the same RTL.
+
+==============  =========================================  ============  ===========
+region          units                                      logic         share
+==============  =========================================  ============  ===========
+grid channel    slicer 3,798, finisher 1,399, splat 642,   5,909 um2     69%
+                exchange 70
+pixel channel   pyramid 1,427, remap 616, collapse 605     2,648 um2     31%
+port strip      configuration 320, ingress 196, egress 34  550 um2
+==============  =========================================  ============  ===========
+
+Each channel also needs room beside its macros for pin access and for the
+repair and scan growth of its logic. The minimum width of a channel holds its
+logic, grown by 20%, at 70% density over the height of its columns, with the
+splat-bank recesses counted for the grid channel. The corridor's minimum
+carries about 250 wires between the channels and the port strip on half of
+the M4 and M6 tracks. The port strip's minimum holds the port registers and
+the port buffers of 252 pins.
+
+==============  ===========  ==========
+region          width        minimum
+==============  ===========  ==========
+grid channel    48.9         44
+pixel channel   29.2         27
+port strip      14.0         10
+corridor        61.1         10
+==============  ===========  ==========
+
+Every macro is surrounded by a keep-out of 2 um in which no row is placed,
+so that its pins can be reached and the rows beside it get their taps. Taps
+stand every 25 um along each row.
+
+Lane pins
+---------
+
+All 252 signal pins, the clock pin included, are on M4 on the east edge,
+from 0.97 um to 50.5 um above the bottom edge. They sit on every fourth M4
+track (0.192 um), with one empty slot between groups. The groups run from the
+bottom edge upward in this order, and each bus runs in ascending bit order.
+
+====  ===========  ====  ===============================================================
+step  group        pins  ports in order
+====  ===========  ====  ===============================================================
+1     clock, reset 2     ``clk``, ``rst_n``
+2     pixel in     20    ``px_in_data``, ``px_in_valid``, ``px_in_sof``, ``px_in_eol``, ``px_in_ready``
+3     pixel out    20    ``px_out_data``, ``px_out_valid``, ``px_out_sof``, ``px_out_eol``, ``px_out_ready``
+4     config       32    ``cfg_req``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+5     west exch.   82    ``xchg_w_in_valid``, ``_tag``, ``_data``, then ``xchg_w_out_*`` alike
+6     east exch.   82    ``xchg_e_in_*``, then ``xchg_e_out_*``
+7     status       4     ``st_hold``, ``st_busy``, ``st_error``, ``st_gains_valid``
+8     scan         10    ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+====  ===========  ====  ===============================================================
+
+The clock pin is nearest the center line, where the top's clock tap point
+stands. The streams follow, because their stations sit in the center channel
+beside the cluster, and the exchange buses come next, close to ``ltm_xchg``.
+The lower pair is flipped top to bottom, so the bottom edge of every lane
+faces the center channel and the order read outward from the center line is
+the same for all four lanes.
+
+Top floorplan
+-------------
+
+The die is built around the lanes. The spine and the center channel are
+just under the 12 um limit of a plain channel, and the foot strip along the
+south edge is as tall.
+
+=================  ====================  ===========  ================================
+instance           place                 orientation  pin cluster
+=================  ====================  ===========  ================================
+``u_lane0``        upper west            ``R0``       east edge, lower end
+``u_lane1``        upper east            ``MY``       west edge, lower end
+``u_lane3``        lower west            ``MX``       east edge, upper end
+``u_lane2``        lower east            ``R180``     west edge, upper end
+=================  ====================  ===========  ================================
+
+==============  ==================================================
+item            size
+==============  ==================================================
+spine           11.988 um (222 sites)
+center channel  11.88 um (44 rows)
+foot strip      11.88 um (44 rows), south margin included
+die             2 lane widths + spine + 0.864, by
+                2 lane heights + center + foot + 0.54
+==============  ==================================================
+
+With the lane outline above the die is 332.532 um by 503.82 um. The top's 284
+signal pins stand on the south edge under the spine, alternately on M5 and
+M7 at 0.28 um, from west to east: ``s_axis_*``, the ``s_axil_*`` channels
+(aw, w, b, ar, r), ``reg_clk_phase``, ``clk``, ``rst_n``, ``reg_rst_n``,
+``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, and ``m_axis_*``.
+Each bus is in ascending bit order from west to east. The row is 79 um long
+and centered on the spine.
+
+Power grid
+----------
+
+=========  ===========  ===========  =========  ===========================================
+level      layer        width        pitch      role
+=========  ===========  ===========  =========  ===========================================
+lane       M1, M2       0.018        0.54       rails on the rows
+lane       M5           0.12         5.4        straps, over the macros onto their M4 rails
+lane       M6           0.288        5.4        straps, the lane's supply pins
+top        M1, M2       0.018        0.54       rails in the spine and channels
+top        M5, M6       as the lane  5.4        straps in the spine and channels
+top        M7           0.544        10.8       straps over the whole die, the top's supply pins
+=========  ===========  ===========  =========  ===========================================
+
+Each M7 strap that crosses a lane drops onto the lane's M6 straps. The vias
+from M6 to M7 use a cut pitch of 0.078 um, because the default arrays break
+the V6 spacing rule.
+
+The static drop of 3% per rail is shared between the levels, because their
+drops add. Macro power counts 2 mW for each single-port and 3 mW for each
+two-port macro.
+
+==========  ================  =====================================
+level       share of supply   macro power
+==========  ================  =====================================
+lane        1.5%              12 x 2 mW + 8 x 3 mW = 48 mW per lane
+top         1.5%              none of its own; 4 lanes through M7
+==========  ================  =====================================
+
+Lane port budgets
+-----------------
+
+Every lane port is registered inside the lane, and on the other side meets a
+spine station in the center channel or ``ltm_xchg``, one register stage away.
+The usable part of the period is split evenly between the two sides. Each
+side's share holds its own clock offset within the plan's window, its wire
+and its register.
+
+==============================================  =======  =====================================
+item                                            ps       note
+==============================================  =======  =====================================
+period                                          943
+setup uncertainty                               30
+usable                                          913
+outside share, input and output delay (max)     460      the lane's SDC
+lane share                                      453
+outside use: station clock-to-output at SS      60       LVT flop, 5 fF
+outside use: up to 130 um of spine wiring        80       one repeater
+outside use: station offset in the window       50       stations clocked late or early
+lane use: port buffer, wire, setup              50
+lane use: own sink offset in the window         50
+input delay (min)                               25       fast clock-to-output of a station
+output delay (min)                              0
+==============================================  =======  =====================================
+
+The minimum input delay holds because a station that launches into a lane is
+clocked in the late half of the window, no earlier than the lane's mean
+arrival, and its fastest clock-to-output at FF is 28 ps. The minimum output
+delay of 0 holds because a station that captures from a lane is clocked in
+the early half. In shift mode every lane and top port takes 4,000 ps (40% of
+the 10 ns period) on either side, with a minimum of 0.
+
+Clock plan
+----------
+
+``clk`` enters at the foot of the spine. A hand-placed buffer chain runs up
+the spine to a tap point in the center channel and branches to the four lane
+clock pins. Each lane's own tree adds about 250 ps, and the top's own flops
+hang from the same trunk with padding to the same total. The plan holds
+every sink in these windows at the slow corner, and checks the same windows
+at the fast corner.
+
+=================================  ===============  ===================================
+sinks                              window at SS     place in the window
+=================================  ===============  ===================================
+core clock, all sinks              545 to 645       595 mean
+register clock, all sinks          664 to 764       714 mean
+SRAM clock pins                    545 to 580       early edge
+flops that feed SRAM inputs        595 to 645       late half, 65 ps after the macros
+stations launching into a lane     595 to 645       late half
+stations capturing from a lane     545 to 595       early half
+=================================  ===============  ===================================
+
+The macro-to-flop offset shrinks to about 39 ps at FF, where cell delay falls
+and wire delay does not, so the offsets are set for FF. HB1xp67 is freed from
+the platform's list of barred cells for hold repair after the tree is built,
+so that each of the about 2,000 SRAM inputs in a lane needs at most one hold
+cell. Through placement it stays barred, because port buffering and repair
+would use it as an ordinary buffer. The tree itself is built in a later stage.
+
+Constraints
+-----------
+
+The constraints are written for two modes at each level, in ps and fF, and
+share one file of drivers, loads, derates and uncertainty.
+
+==========  ====================================  =================================================
+mode        clocks                                conditions
+==========  ====================================  =================================================
+func        ``core_clk`` on ``clk``, 943;         ``scan_mode`` = 0, ``scan_en`` = 0
+            ``reg_clk`` (top), clk / 2 at the
+            register-clock multiplexer;
+            ``s_axil_master_clk`` (top), virtual
+shift       ``core_clk`` on ``clk``, 10,000       ``scan_mode`` = 1, ``scan_en`` = 1
+==========  ====================================  =================================================
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late, and the SRAM macros by 10% on delay and on
+their setup and hold checks, because their views are typical only. Inputs
+are driven by BUFx2_ASAP7_75t_R and outputs load 2 fF.
+
+At the top, ``reg_clk`` is found on the synthesized netlist as the output of
+``u_clkrst``'s register-clock multiplexer, behind the divider flop. The
+``s_axil_*`` ports are budgeted against ``reg_clk`` (943 ps both ways) and a
+second time against ``s_axil_master_clk``. That virtual clock has the
+register clock's period and phase and carries the core clock's mean arrival
+as its latency, because the bus master launches and samples on core edges at
+the core insertion delay (595 ps) while the register flops sit at 714 ps.
+Without it the inputs' hold and the outputs' setup would be 119 ps
+optimistic. In a session with both corners loaded the latency is the slow
+corner's, at which this gap is widest; sign-off loads one corner at a time and
+takes each corner's own arrival.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous. Each is bounded to 943 ps from
+the port by ``set_max_delay -ignore_clock_latency``, and its hold check is
+dropped, because an asynchronous edge has no hold relation to ``clk`` and the
+synchronizer resolves it. In the lane, ``rst_n`` is a synchronous input from
+the top and has an ordinary budget.
+
+The flow reads the functional constraints with ``scan_en`` left free
+(``LTM_SCAN_EN_FREE`` = 1), so that placement and repair see the shift paths
+as well. Sign-off holds it at 0 in functional mode.
+
+Running the flow
+----------------
+
+The flow runs OpenROAD-flow-scripts on the ASAP7 platform with the project's
+own hooks for pins, macros and the power grid. Synthesis maps at the slow
+corner to LVT alone; from the floorplan on, both corners are loaded and
+repair may use SLVT. Every stage restarts from the database that the stage
+before it saved, and runs again only when the content of its inputs changes:
+each stage keeps a key, a hash of its input files and settings, under
+``build/flow``.
+
+================  ==================================================  =====================
+target            does                                                restarts from
+================  ==================================================  =====================
+lane-synth        synthesis of ``ltm_lane``                           RTL
+lane-floorplan    outline, pins, macro columns, taps, power grid      ``1_synth.odb``
+lane-place        global placement, repair, detailed placement        ``2_floorplan.odb``
+lane-abstract     abstract LEF and one timing view per corner         ``3_place.odb``
+top-synth         synthesis of ``ltm_top`` with the lane views        RTL, lane views
+top-floorplan     die, pins, lane placements, taps, power grid        ``1_synth.odb``
+top-place         placement of the top                                ``2_floorplan.odb``
+================  ==================================================  =====================
+
+Run a stage and every stage before it that changed::
+
+    make lane-place
+    make top-place
+
+``make flow-keys`` prints each stage's key. Stages run with 8 threads. The
+lane's views are written in one session for each corner, because with both
+corners loaded the fast view takes the slow corner's clock-to-output. They are
+written from the placed lane and without port drivers, so their figures are
+estimates until the lane is routed.
+
+To check a placed database against the floorplan and scan targets, run::
+
+    CHECK_LEVEL=lane CHECK_DB=build/flow/lane/results/asap7/ltm_lane/base/3_place.odb \
+      CHECK_SETTINGS=flow/lane/floorplan.mk openroad -no_init -exit tests/check_floorplan.tcl
+
+The check covers utilization on the lane outline, the keep-outs, the channel
+and corridor widths against their minimums, the pin edge, height, layer and
+order, the macro orientations, the routing and supply layers and the scan
+ports. With ``CHECK_LEVEL=top`` it covers the lane placements, the plain
+channels, the lanes' pin clusters and the top's pin row instead. It ends with
+a line of passed and failed checks and exits with 1 on any failure.

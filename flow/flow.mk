@@ -1,0 +1,113 @@
+# Adhafera-LTM flow stages
+#
+# Each stage restarts from the database that the stage before it saved, and
+# runs again only when the content of its inputs changes. A stage's key file
+# holds a hash of those inputs and is rewritten only when the hash differs.
+
+FLOW_HOME ?= /opt/orfs/flow
+LTM_ROOT := $(abspath .)
+FLOW_BUILD := $(LTM_ROOT)/build/flow
+NUM_CORES := 8
+
+include flow/lane/sources.mk
+include flow/top/sources.mk
+
+# Cells kept out of the flow
+# DFFHQx4 has no scan twin. RVT is loaded only for the cells that the wrappers
+# and the port drivers name. The hold buffer HB1xp67 stays barred with the
+# other *xp* cells through placement, because port buffering and repair would
+# take it for an ordinary buffer. It is freed for hold repair after the clock
+# tree is built.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# Map to LVT alone
+# Synthesis would otherwise spend SLVT freely. Repair swaps in SLVT only where
+# a path needs it, which keeps SLVT under its share of the cells.
+SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+SYNTH_CELLS = DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+FLOW_CELLS = DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/lane/config.mk WORK_HOME=$(FLOW_BUILD)/lane
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/top
+LANE_RESULTS = $(FLOW_BUILD)/lane/results/asap7/ltm_lane/base
+TOP_RESULTS = $(FLOW_BUILD)/top/results/asap7/ltm_top/base
+
+# Hash the content and names of files
+content_hash = $(shell { echo '$(2)'; for file in $(1); do echo "$$file"; cat "$$file" 2>/dev/null || echo missing; done; } | sha256sum | cut -c1-16)
+
+LANE_SDC = constraints/ltm_common.sdc constraints/ltm_lane.func.sdc
+TOP_SDC = constraints/ltm_common.sdc constraints/ltm_top.func.sdc
+KEY_lane-synth := $(call content_hash,$(LANE_RTL) $(LANE_SDC) flow/lane/config.mk flow/lane/sources.mk,$(SYNTH_DONT_USE))
+KEY_lane-floorplan := $(call content_hash,flow/lane/floorplan.mk flow/lane/pins.tcl flow/lane/macros.tcl flow/lane/pdn.tcl,$(FLOW_DONT_USE) $(KEY_lane-synth))
+KEY_lane-place := $(call content_hash,flow/lane/place.mk,$(KEY_lane-floorplan))
+KEY_lane-abstract := $(call content_hash,flow/abstract.tcl,$(KEY_lane-place))
+KEY_top-synth := $(call content_hash,$(TOP_RTL) $(TOP_SDC) flow/top/config.mk flow/top/sources.mk,$(SYNTH_DONT_USE) $(KEY_lane-abstract))
+KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth))
+KEY_top-place := $(call content_hash,flow/top/place.mk,$(KEY_top-floorplan))
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place flow-keys FORCE
+lane-synth: $(FLOW_BUILD)/lane-synth.done
+lane-floorplan: $(FLOW_BUILD)/lane-floorplan.done
+lane-place: $(FLOW_BUILD)/lane-place.done
+lane-abstract: $(FLOW_BUILD)/lane-abstract.done
+top-synth: $(FLOW_BUILD)/top-synth.done
+top-floorplan: $(FLOW_BUILD)/top-floorplan.done
+top-place: $(FLOW_BUILD)/top-place.done
+
+# Show the stage keys
+flow-keys:
+	@$(foreach stage,lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place,echo "$(stage) $(KEY_$(stage))";)
+
+# Rewrite a key only when it changed
+$(FLOW_BUILD)/%.key: FORCE
+	@mkdir -p $(@D)
+	@echo '$(KEY_$*)' | cmp -s - $@ || { echo "flow: $* inputs changed"; echo '$(KEY_$*)' > $@; }
+
+# Lane stages
+$(FLOW_BUILD)/lane-synth.done: $(FLOW_BUILD)/lane-synth.key
+	@echo "flow: lane synthesis"
+	$(ORFS_LANE) clean_synth
+	$(ORFS_LANE) $(SYNTH_CELLS) synth
+	@cp $< $@
+
+$(FLOW_BUILD)/lane-floorplan.done: $(FLOW_BUILD)/lane-floorplan.key $(FLOW_BUILD)/lane-synth.done
+	@echo "flow: lane floorplan from $(LANE_RESULTS)/1_synth.odb"
+	$(ORFS_LANE) $(FLOW_CELLS) do-floorplan
+	@cp $< $@
+
+$(FLOW_BUILD)/lane-place.done: $(FLOW_BUILD)/lane-place.key $(FLOW_BUILD)/lane-floorplan.done
+	@echo "flow: lane placement from $(LANE_RESULTS)/2_floorplan.odb"
+	$(ORFS_LANE) $(FLOW_CELLS) do-place
+	@cp $< $@
+
+# Lane timing views and abstract
+# Each corner's view is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output. The typical
+# view serves power.
+$(FLOW_BUILD)/lane-abstract.done: $(FLOW_BUILD)/lane-abstract.key $(FLOW_BUILD)/lane-place.done
+	@echo "flow: lane views from $(LANE_RESULTS)/3_place.odb"
+	$(ORFS_LANE) $(FLOW_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow ABSTRACT_STAGE=3_place
+	$(ORFS_LANE) $(FLOW_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast ABSTRACT_STAGE=3_place
+	$(ORFS_LANE) $(FLOW_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical ABSTRACT_STAGE=3_place \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	@cp $< $@
+
+# Top stages
+$(FLOW_BUILD)/top-synth.done: $(FLOW_BUILD)/top-synth.key $(FLOW_BUILD)/lane-abstract.done
+	@echo "flow: top synthesis"
+	$(ORFS_TOP) clean_synth
+	$(ORFS_TOP) $(SYNTH_CELLS) synth LANE_VIEWS=$(LANE_RESULTS)
+	@cp $< $@
+
+$(FLOW_BUILD)/top-floorplan.done: $(FLOW_BUILD)/top-floorplan.key $(FLOW_BUILD)/top-synth.done
+	@echo "flow: top floorplan from $(TOP_RESULTS)/1_synth.odb"
+	$(ORFS_TOP) $(FLOW_CELLS) do-floorplan LANE_VIEWS=$(LANE_RESULTS)
+	@cp $< $@
+
+$(FLOW_BUILD)/top-place.done: $(FLOW_BUILD)/top-place.key $(FLOW_BUILD)/top-floorplan.done
+	@echo "flow: top placement from $(TOP_RESULTS)/2_floorplan.odb"
+	$(ORFS_TOP) $(FLOW_CELLS) do-place LANE_VIEWS=$(LANE_RESULTS)
+	@cp $< $@
+
+FORCE:

@@ -1,0 +1,3 @@
+# Lane placement settings
+
+export PLACE_DENSITY = 0.55
