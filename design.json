@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

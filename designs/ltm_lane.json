@@ -56,7 +56,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_lane0",
-    "seconds": 30,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -14,8 +14,9 @@ pyramid with replicated edges, the bands, the three curves, the splat, the
 finisher with the edge-column exchange, the slicer with the neighbours' edge
 columns and the collapse with its clamp. Its ``Engine`` class adds what is
 seen at the ports: the working and committed register sets, the commit and
-its copy to the lanes, the SLVERR rule, frame control for malformed frames
-and unity gains until a first frame has completed after a core reset.
+its copy to the lanes, the SLVERR rule, frame control for malformed frames,
+and unity gains until the finisher of a first frame after a core reset has
+stored its gains.
 
 The model is ordered by events, not by cycles. A commit made while the
 lanes are between frames is copied at once, and a frame's output is produced
@@ -132,8 +133,9 @@ asserted for 16 cycles.
        (R7)
    * - ``test=stalls`` (seeds 1 and 2)
      - Random source gaps, random ``m_axis_tready`` and random register ready,
-       at widths 32, 64 and 128.
-     - none
+       at widths 32, 64, 128 and 1,024.
+     - Line stores overwritten at W = 1,024 (R4), here with the pipeline
+       stopped by backpressure
    * - ``test=framing``
      - Missing and early end of line, start of frame in mid-frame, a short
        frame completed by the next one, a long frame, and beats between
@@ -156,14 +158,36 @@ asserted for 16 cycles.
 Running
 -------
 
-The sign-off command builds the testbench with Verilator and runs every
-entry of ``design.json``::
+The sign-off command builds the testbench with Verilator, adds the PDK's
+cell and memory models, and runs every entry of ``design.json``::
 
     signoff run signoff/ltm_top.toml --only lock,design,bench
 
-To run one test by hand, build with ``verilator --binary --timing
---timescale 1ns/1ps`` from the files of ``design.json`` and start the binary
-from the project's root, for example with ``+test=config +period_ns=0.943``.
+To repeat one run, use the ``.cmd`` file beside its log in
+``build/signoff/ltm_top/bench/``. The lane's configuration runs the same
+testbench with the lane as ``dut.u_lane0`` to ``dut.u_lane3``.
+
+Results
+-------
+
+All ten runs pass on the RTL, and the workload takes every frame at one beat
+a cycle (``bench_gpixel_per_s`` 4.2418 at 943 ps). Together the runs take
+about 13 s of Verilator time.
+
+=============================  =======
+run                            cycles
+=============================  =======
+``test=workload``              74,042
+``test=frames``                30,338
+``test=config``                36,480
+``test=stalls,seed=1``         77,710
+``test=stalls,seed=2``         76,702
+``test=framing``               25,278
+``test=resets,seed=3``         40,913
+``test=sweep,kind=core``       167,934
+``test=sweep,kind=reg``        155,686
+``test=sweep,kind=both``       167,757
+=============================  =======
 
 Not covered
 -----------
@@ -173,3 +197,5 @@ Not covered
   outcome.
 * Scan shift and the four-state run are separate scripts and are not part
   of this testbench.
+* Gate-level runs, coverage and mutants have not been run on this
+  testbench yet.

@@ -263,12 +263,14 @@ module ltm_tb;
   int frame_accepted_beats = 0;
   int span_queue[$];
   int beats_queue[$];
-  longint last_frame_accept_cycle = 0;
   logic aw_handshake = 1'b0;
   logic w_handshake = 1'b0;
   logic b_handshake = 1'b0;
   logic ar_handshake = 1'b0;
   logic r_handshake = 1'b0;
+  logic [1:0] sampled_bresp;
+  logic [1:0] sampled_rresp;
+  logic [31:0] sampled_rdata;
   int both_reset_cycles = 0;
   int since_both_reset = 1000;
   int phase_restart = -1;
@@ -378,7 +380,6 @@ module ltm_tb;
         frames_accepted++;
         span_queue.push_back(int'(cycle - frame_first_cycle + 1));
         beats_queue.push_back(frame_accepted_beats);
-        last_frame_accept_cycle = cycle;
       end
     end
 
@@ -406,6 +407,9 @@ module ltm_tb;
       b_handshake = s_axil_bvalid && s_axil_bready;
       ar_handshake = s_axil_arvalid && s_axil_arready;
       r_handshake = s_axil_rvalid && s_axil_rready;
+      sampled_bresp = s_axil_bresp;
+      sampled_rresp = s_axil_rresp;
+      sampled_rdata = s_axil_rdata;
       if (started && !reg_rst_n && (aw_handshake || w_handshake || b_handshake || ar_handshake || r_handshake)) begin
         fail("register handshake during register reset");
       end
@@ -586,7 +590,7 @@ module ltm_tb;
       end
       default: begin
         if (b_handshake) begin
-          write_response = s_axil_bresp;
+          write_response = sampled_bresp;
           write_response_cycle = cycle;
           write_done = 1'b1;
           write_state = IDLE;
@@ -613,8 +617,8 @@ module ltm_tb;
       end
       default: begin
         if (r_handshake) begin
-          read_value = s_axil_rdata;
-          read_response = s_axil_rresp;
+          read_value = sampled_rdata;
+          read_response = sampled_rresp;
           read_done = 1'b1;
           read_state = IDLE;
         end
@@ -896,7 +900,6 @@ module ltm_tb;
   endtask
 
   task automatic wait_input_ready(input int limit = 20_000);
-    logic ready;
     int waited;
     waited = 0;
     while (!s_axis_tready) begin
@@ -989,6 +992,7 @@ module ltm_tb;
     end
     rate = 4.0 * beats / (span * period_ns);
     $display("FIGURE gpixel_per_s %.4f", rate);
+    wait_idle();
     check_status(GAINS_VALID, 1'b1);
     check_status(FRAME_ERROR, 1'b0);
   endtask
@@ -1035,12 +1039,13 @@ module ltm_tb;
     check_status(GAINS_VALID, 1'b0);
     send_frame();
     wait_traffic();
+    wait_idle();
     check_status(GAINS_VALID, 1'b1);
   endtask
 
   task automatic run_config();
     logic [1:0] response;
-    longint frames_before;
+    int frames_before;
 
     // Reset values and register behaviour
     $display("cycle %0d: registers", cycle);
@@ -1228,6 +1233,15 @@ module ltm_tb;
     send_frame();
     send_frame();
     wait_traffic();
+
+    // Full line stores under backpressure
+    source_gap_percent = 20;
+    sink_ready_percent = 50 + random_below(40);
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    wait_traffic();
     check_status(FRAME_ERROR, 1'b0);
   endtask
 
@@ -1250,8 +1264,6 @@ module ltm_tb;
 
   task automatic run_resets();
     logic [1:0] response;
-    logic [31:0] value;
-    logic [63:0] first_data;
 
     case_writes();
     commit();

@@ -310,6 +310,9 @@ def stalls():
     cases.commit()
     cases.frame(m.KIND_TEXTURE, 0x406, TEXTURE_ROUGH, CRC)
     cases.frame(m.KIND_GRADIENT, 0x407, GRADIENT, CRC)
+    cases.config(1024, 16, CURVES_B)
+    cases.commit()
+    cases.frame(m.KIND_TEXTURE, 0x408, TEXTURE_WIDE, CRC)
     return cases
 
 
