@@ -21,3 +21,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Hardened lane partition, from the lane's own flow
+[[macro]]
+name = "ltm_lane"
+lef = "build/flow/lane/results/asap7/ltm_lane/base/ltm_lane.lef"
+lib = { slow = "build/flow/lane/results/asap7/ltm_lane/base/ltm_lane_slow.lib", fast = "build/flow/lane/results/asap7/ltm_lane/base/ltm_lane_fast.lib", typical = "build/flow/lane/results/asap7/ltm_lane/base/ltm_lane_typical.lib" }
