@@ -21,7 +21,8 @@ test or run that covers it. A row whose test has not yet landed says so.
      - high
      - ``ltm_xchg`` loops lane 0's west output into its own west input and
        lane 3's east output into its own east input.
-     - bench: three or more consecutive frames against the model
+     - bench runs ``workload`` (three 1,024-wide frames back to back) and
+       ``frames``, compared with the model: pass
    * - R2
      - The AXI4-Lite ports are timed on an internal divided clock whose
        phase no port shows, so a master one core cycle out of phase has no
@@ -29,8 +30,8 @@ test or run that covers it. A row whose test has not yet landed says so.
      - high
      - Output ``reg_clk_phase`` marks the register-clock edges, and the
        master uses only those.
-     - bench: every register access aligned by ``reg_clk_phase``; signoff
-       sdc check of the port delays
+     - bench: every register access aligned by ``reg_clk_phase``, every run:
+       pass; sign-off sdc check of the port delays: not yet passed
    * - R3
      - With both resets asserted in a four-state simulation the divider
        starts at X, the register clock is X and never clears.
@@ -38,29 +39,30 @@ test or run that covers it. A row whose test has not yet landed says so.
      - Both resets synchronized on the core clock; the divider is cleared
        only after both have been asserted for several core cycles; the
        register reset is retimed by one register-clock flop.
-     - four-state Icarus run; bench reset runs at minimum length, alone
-       and together
+     - bench runs ``resets`` and ``sweep`` (16-cycle resets alone and
+       together, from random states, at every cycle of a copy): pass;
+       four-state Icarus script: not yet written
    * - R4
      - At W = 1,024 every line store is full, and row ``n`` overwrites row
        ``n - 6`` before the collapse has read it.
      - high
      - Each store is read ahead of its overwrite into a small word buffer.
-     - bench: W = 1,024 frames against the model
+     - bench run ``workload`` (W = 1,024) against the model: pass
    * - R5
      - A one-pixel highlight 40,000 above a flat field gives a detail of
        37,500, which a signed 16-bit store would wrap.
      - medium
      - Stores hold only the unsigned Gaussian rows, and the bands are formed
        at the collapse point in 17 bits.
-     - bench: impulse case at unity gains, output equal to input
+     - bench run ``frames``, impulse after a core reset: pass
    * - R6
      - A configuration copy that overlaps the last rows of a frame, or a
        register write or reset during the copy, mixes two sets in one frame.
      - medium
      - The copy runs only between frames with input ready held low; a
        register reset restarts it.
-     - bench: curve writes in mid-frame and at the boundary; register reset
-       during the copy
+     - bench run ``config``: mid-frame and boundary commits, register reset
+       during the copy: pass
    * - R7
      - At W = 8 every pixel is a column step and needs two gain-bank reads
        a cycle; widths and heights that are not whole cells give fractional
@@ -68,28 +70,31 @@ test or run that covers it. A row whose test has not yet landed says so.
      - medium
      - W from 32 to 1,024 in steps of 8, H from 16 to 2,560 in steps of 16;
        a commit outside this range is rejected with SLVERR.
-     - bench: W = 32 and W = 1,024 at full rate; rejected commit
+     - bench runs ``frames`` and ``workload`` at full rate, ``config`` with
+       seven rejected commits: pass
    * - R8
      - An odd BINS leaves half a gain bank; 10 or 12 bins make a grid
        column taller than the lane; 6 bins drop the utilization.
      - high
      - BINS even, gain banks BINS/2, BINS chosen after the first synthesis.
-     - lane floorplan at the chosen BINS; utilization check (not yet run)
+     - lane placed at 8 bins, 52.9% utilization; BINS not yet set from the
+       cell count (see the runs record of the first synthesis)
    * - R9
      - The first slicer window of a frame is prefetched before the finisher
        has written that frame's gains, so row 0 uses stale gains.
      - medium
      - No prefetch on a frame's last line; the first window is loaded after
        the finisher.
-     - bench: consecutive frames with changing content, second frame after
-       reset
+     - bench runs ``frames`` and ``workload``, consecutive frames with
+       changing content and the second frame after reset: pass
    * - R10
      - The pixels on either side of a stripe border take gains from two
        cells without interpolating, a seam at three places in every frame.
      - medium
      - Every lane sends the gains of its columns 0 and 7 to its neighbours
        at each row-pair change; the slicer interpolates across the border.
-     - bench: horizontal gradient across all four stripes against the model
+     - bench run ``frames``, gradient with rising noise across the four
+       stripes: pass
    * - R11
      - A 24 um spine that carries only wires is a plain channel twice the
        12 um limit.
@@ -119,7 +124,8 @@ test or run that covers it. A row whose test has not yet landed says so.
      - The ``s_axil`` ports are also timed against a virtual clock with the
        master's core-clock latency, both ways and at both corners, and hold
        repair pads the inputs.
-     - constraints and placed timing at both corners (not yet run)
+     - virtual clock in the top's SDC; timing of it at both corners after
+       the clock tree: not yet run
    * - S2
      - A commit made while the engine is idle between frames never reaches
        the lanes, because the copy waited for a finisher; the first frame
@@ -128,12 +134,12 @@ test or run that covers it. A row whose test has not yet landed says so.
      - A commit starts the copy whenever the lanes are between frames; a
        copy runs after every core reset and input ready stays low until it
        has ended.
-     - bench: commit while idle, applied to the next frame; first frame
-       after reset
+     - bench run ``frames``, commits while idle for new heights, and every
+       run's first frame after reset: pass
    * - S3
      - Writes made after a commit but before the copy reach the lanes, so a
        frame can run with a set that was never committed.
      - high
      - A separate committed set, updated in one step at commit; only a
        further commit is held while one is pending.
-     - bench: writes after a commit in the same frame
+     - bench run ``config``, writes after a mid-frame commit: pass
