@@ -82,7 +82,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ltm_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,48 @@
+Lane first synthesis and the choice of BINS
+===========================================
+
+The complete lane RTL at 8 bins was synthesized by the flow's synthesis
+stage (slow corner, LVT, scan-capable flops, no adder map).
+
+=============================  ==========  ==========================
+figure                         value       run
+=============================  ==========  ==========================
+cells after synthesis          81,258      lane-place-1
+cells after synthesis          78,751      lane-place-6 (CI build)
+flops                          10,575      lane-place-1
+standard-cell area             10,238 um2  lane-place-1
+macro area (20 macros)         9,310 um2
+=============================  ==========  ==========================
+
+The plan expects 26,000 cells a lane. A generic gate count by module
+(Yosys, coarse synthesis to simple gates, no liberty) shows where the cells
+go:
+
+===========================  ============  ============
+module                       gates, 8 bins gates, 6 bins
+===========================  ============  ============
+slicer interpolation         17,523        16,870
+finisher                     11,728        8,985
+pyramid                      7,241         7,202
+slicer without interpolation 6,702         5,976
+splat                        4,547         3,762
+collapse                     3,959         3,959
+three curves                 3,896         3,905
+whole lane                   61,049        55,196
+===========================  ============  ============
+
+Six bins take about 10% off the lane's logic, so every accepted BINS value
+leaves the lane far above 26,000 cells. The rule is to take the value that
+comes nearest, which is 6. BINS stays at 8 in this trial netlist, because
+the floorplan, the model cases and the macro columns were built for 8, and
+the choice is open until the lane's area is reduced (step-enabled
+registers behind clock gates, narrower interpolation) and synthesized
+again at 6 and 8.
+
+The lane is also above the specification's ceiling of 52,000 cells, and
+its synthesized netlist at 78,751 cells is near the 78,000 that the size
+check allows. The top's own logic synthesized to 16,072 cells with the
+lanes as blocks (top-place-1), against the 10,000 planned; its stream
+buffers and register block are most of it.
+
+Not run: a synthesis at 6 bins through the flow, and any size check.

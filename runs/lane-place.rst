@@ -1,0 +1,33 @@
+Lane placement
+==============
+
+The lane is placed on its planned floorplan: four macro columns flush with
+the top edge, the grid and pixel channels between them, a 13.95 um port
+strip along the spine edge and a 58.9 um corridor along the bottom. The
+outline is 158.544 by 237.6 um, 1.5 times as tall as wide, fitted to the
+measured area at 54% with scan flops. The floorplan check (CI build)
+passes every item, including pin order, macro orientation and 52.9%
+utilization.
+
+.. image:: ltm_lane_place.png
+
+Worst path after placement in lane-place-6::
+
+    Startpoint: u_slicer.u_interp.weight_bin1[2]$_DFF_P_
+    Endpoint: u_slicer.u_interp.point2[31]$_DFF_P_
+    wns max -311.79
+    tns max -681576.19
+
+The bin interpolation does a 17 by 9 bit multiply and the add in one
+stage. The earlier run lane-place-1 also showed a configuration register
+(``cfg_height``) feeding the pyramid's expand stage at -213 ps, and the
+splat bank's one-cycle accumulate at -90 ps. These are RTL fixes: split the
+bin multiply into partial products as the x and y stages already do,
+register the configuration compares in the lane configuration unit, and
+read the splat path again once the clock tree has set the macro clock
+offsets. Placed slack is 33% of the period short of the 5% target, so the
+lane has not met the placement gate.
+
+IR drop from the flow's own analysis on the placed lane (default activity,
+supply fed over the M6 pins): 1.79% on VDD against the lane's 1.5% share.
+This is an estimate, not sign-off's figure.
