@@ -11,7 +11,7 @@ which no run has reached yet.
 run                    stage         WNS (ps)  TNS (ns)     hold    overflow  DRC    area
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 lane-place-1           placement     -460      not read     n/a     n/a       n/a    19,320 um2 synth
-lane-place-5           placement     -297.8    -626.4       n/a     n/a       n/a    10,980 um2 cells
+lane-place-5           placement     -297.8    -626.4       n/a     n/a       n/a    not read
 lane-place-6 (CI)      placement     -311.8    -681.6       n/a     n/a       n/a    10,628 um2 cells
 top-place-1            placement     -272.4    -2.29        n/a     n/a       n/a    329.9 x 499.5 um die
 =====================  ============  ========  ===========  ======  ========  =====  ==================
