@@ -243,6 +243,28 @@ Output backpressure stops the whole pixel pipeline of a lane. The pipeline
 advances by one pixel step in a cycle only when its output buffer has room,
 and the input ready falls when the input buffer is full.
 
+Minimum vertical blanking
+-------------------------
+
+Between the last beat of a frame and the first beat of the next, the input
+is closed while the lanes flush, finish and, where a commit is pending,
+take the new configuration. These figures were measured in the testbench
+at 8 bins (runs ``workload`` and ``frames``).
+
+=====================================  =================================
+phase                                  cycles
+=====================================  =================================
+flush of the last six rows             ``6 W + 28`` (220 at W = 32, 6,172 at W = 1,024)
+finisher, from the frame's last point  1,833, the same at every W
+configuration copy, when pending       about 70 (62 plus the lane's own latency, section Configuration copy)
+=====================================  =================================
+
+The finisher starts at the frame's last collapse-point pixel, a few steps
+before the flush ends, so the blanking at which the input never stalls is
+about ``6 W + 1,860`` cycles, and ``6 W + 1,930`` with a pending commit.
+Within a frame the input never stalls: the workload run takes each
+1,024-wide frame of 16,384 beats in 16,384 cycles.
+
 Lane structure
 --------------
 
