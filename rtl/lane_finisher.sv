@@ -463,8 +463,8 @@ module lane_finisher
     tx_e_valid = send_e | (phase == EXCHANGE && !request_sent_e);
     tx_w_tag = send_w ? {1'b1, served_w[6:3], sent_bin_w} : TAG_ENERGY_REQUEST;
     tx_e_tag = send_e ? {1'b1, served_e[6:3], sent_bin_e} : TAG_ENERGY_REQUEST;
-    tx_w_data = send_w ? rd_word[sent_bin_w][31:0] : '0;
-    tx_e_data = send_e ? rd_word[sent_bin_e][31:0] : '0;
+    tx_w_data = send_w ? {7'd0, low1[sent_bin_w], 7'd0, low0[sent_bin_w]} : '0;
+    tx_e_data = send_e ? {7'd0, low1[sent_bin_e], 7'd0, low0[sent_bin_e]} : '0;
   end
 
   // energy exchange, received columns into the high half of columns 1 and 6

@@ -69,11 +69,34 @@ module lane_slicer
   assign cell_height = cfg_height[11:4];
   assign double_height = cfg_height[11:3];
 
-  // Take the weight accumulators' step and start values one cycle after the
-  // configuration. They only change between frames.
+  // Multiply the doubled cell size by its reciprocal one bit a cycle, over
+  // and over. The configuration only changes between frames, at least six
+  // rows before the first point reaches the slicer, so a result that is a
+  // few cycles late is never used.
+  logic [3:0]  product_bit;
+  logic [25:0] product_x;
+  logic [25:0] product_y;
+  logic [25:0] product_x_next;
+  logic [25:0] product_y_next;
+
+  assign product_x_next = (product_bit == 4'd0 ? 26'd0 : {product_x[24:0], 1'b0}) + (double_width[4'd8 - product_bit] ? 26'(cfg_recip_x) : 26'd0);
+  assign product_y_next = (product_bit == 4'd0 ? 26'd0 : {product_y[24:0], 1'b0}) + (double_height[4'd8 - product_bit] ? 26'(cfg_recip_y) : 26'd0);
+
   always_ff @(posedge clk) begin
-    span_x <= 26'(double_width * cfg_recip_x);
-    span_y <= 26'(double_height * cfg_recip_y);
+    if (!rst_n) begin
+      product_bit <= '0;
+    end else begin
+      product_bit <= product_bit == 4'd8 ? 4'd0 : product_bit + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_x <= product_x_next;
+    product_y <= product_y_next;
+    if (product_bit == 4'd8) begin
+      span_x <= product_x_next;
+      span_y <= product_y_next;
+    end
   end
 
   assign start_x = {1'b0, span_x[25:1]} + 26'(cfg_recip_x);
