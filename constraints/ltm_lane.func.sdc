@@ -4,11 +4,12 @@
 create_clock -name core_clk -period 943 [get_ports clk]
 
 # Hold the test controls
-# scan_mode selects the functional clocks and reset paths, so it is held at 0.
+# Both test controls are 0 in functional operation. The flow leaves scan_en
+# free, so that repair also sees the shift paths and the clock-gate test pins.
 set_case_analysis 0 [get_ports scan_mode]
 set scan_en_free [expr {[info exists ::env(LTM_SCAN_EN_FREE)] && $::env(LTM_SCAN_EN_FREE)}]
 if {!$scan_en_free} {
-  # scan_en is 0 in functional operation, which leaves the shift paths to the shift mode.
+  # Sign-off leaves the shift paths to the shift mode.
   set_case_analysis 0 [get_ports scan_en]
 }
 

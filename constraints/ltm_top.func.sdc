@@ -21,11 +21,13 @@ create_generated_clock -name reg_clk -source [get_ports clk] -divide_by 2 $reg_c
 create_clock -name s_axil_master_clk -period 1886 -waveform {0 943}
 
 # Hold the test controls
-# scan_mode selects the functional clocks and reset paths, so it is held at 0.
+# Both test controls are 0 in functional operation, and scan_mode at 0 lets the
+# register-clock multiplexer pass the divided clock. The flow leaves scan_en
+# free, so that repair also sees the shift paths and the clock-gate test pins.
 set_case_analysis 0 [get_ports scan_mode]
 set scan_en_free [expr {[info exists ::env(LTM_SCAN_EN_FREE)] && $::env(LTM_SCAN_EN_FREE)}]
 if {!$scan_en_free} {
-  # scan_en is 0 in functional operation, which leaves the shift paths to the shift mode.
+  # Sign-off leaves the shift paths to the shift mode.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -53,11 +55,13 @@ set_output_delay {*}$core -min 0 $stream_outputs
 
 # Budget the scan ports like the streams
 set scan_inputs [get_ports scan_in*]
-if {$scan_en_free} {
-  set scan_inputs [concat $scan_inputs [get_ports scan_en]]
-}
 set_input_delay {*}$core -max 425 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
+if {$scan_en_free} {
+  # The flow times the free scan_en from the start of the cycle, because it
+  # changes only while the clock waits between shift and capture.
+  set_input_delay {*}$core 0 [get_ports scan_en]
+}
 set_output_delay {*}$core -max 377 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

@@ -25,12 +25,12 @@ item                                             value
 cells after synthesis                            81,258
 flops                                            10,575
 standard-cell area after synthesis               10,238 um2
-standard-cell area after placement, taps too     10,980 um2
+standard-cell area after placement, taps too     10,618 um2
 scan flops in place of plain flops               +771 um2
 macro area (8 + 8 + 4 macros)                    9,310 um2
-outline                                          159.84 x 239.76 um
-utilization at placement                         53%
-utilization with scan flops                      55%
+outline                                          158.544 x 237.6 um
+utilization at placement                         52.9%
+utilization with scan flops                      54.9%
 ===============================================  ============
 
 The scan growth is 0.073 um2 for each flop (SDFHx1 against DFFHQNx1), and
@@ -101,10 +101,10 @@ the port buffers of 252 pins.
 ==============  ===========  ==========
 region          width        minimum
 ==============  ===========  ==========
-grid channel    48.9         44
-pixel channel   29.2         27
+grid channel    48.0         44
+pixel channel   28.8         27
 port strip      14.0         10
-corridor        61.1         10
+corridor        58.9         10
 ==============  ===========  ==========
 
 Every macro is surrounded by a keep-out of 2 um in which no row is placed,
@@ -119,18 +119,18 @@ from 0.97 um to 50.5 um above the bottom edge. They sit on every fourth M4
 track (0.192 um), with one empty slot between groups. The groups run from the
 bottom edge upward in this order, and each bus runs in ascending bit order.
 
-====  ===========  ====  ===============================================================
-step  group        pins  ports in order
-====  ===========  ====  ===============================================================
-1     clock, reset 2     ``clk``, ``rst_n``
-2     pixel in     20    ``px_in_data``, ``px_in_valid``, ``px_in_sof``, ``px_in_eol``, ``px_in_ready``
-3     pixel out    20    ``px_out_data``, ``px_out_valid``, ``px_out_sof``, ``px_out_eol``, ``px_out_ready``
-4     config       32    ``cfg_req``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``
-5     west exch.   82    ``xchg_w_in_valid``, ``_tag``, ``_data``, then ``xchg_w_out_*`` alike
-6     east exch.   82    ``xchg_e_in_*``, then ``xchg_e_out_*``
-7     status       4     ``st_hold``, ``st_busy``, ``st_error``, ``st_gains_valid``
-8     scan         10    ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-====  ===========  ====  ===============================================================
+====  =============  ====  ===============================================================
+step  group          pins  ports in order
+====  =============  ====  ===============================================================
+1     clock, reset   2     ``clk``, ``rst_n``
+2     pixel in       20    ``px_in_data``, ``px_in_valid``, ``px_in_sof``, ``px_in_eol``, ``px_in_ready``
+3     pixel out      20    ``px_out_data``, ``px_out_valid``, ``px_out_sof``, ``px_out_eol``, ``px_out_ready``
+4     configuration  32    ``cfg_req``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+5     west exchange  82    ``xchg_w_in_valid``, ``_tag``, ``_data``, then ``xchg_w_out_*`` alike
+6     east exchange  82    ``xchg_e_in_*``, then ``xchg_e_out_*``
+7     status         4     ``st_hold``, ``st_busy``, ``st_error``, ``st_gains_valid``
+8     scan           10    ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+====  =============  ====  ===============================================================
 
 The clock pin is nearest the center line, where the top's clock tap point
 stands. The streams follow, because their stations sit in the center channel
@@ -165,7 +165,7 @@ die             2 lane widths + spine + 0.864, by
                 2 lane heights + center + foot + 0.54
 ==============  ==================================================
 
-With the lane outline above the die is 332.532 um by 503.82 um. The top's 284
+With the lane outline above the die is 329.94 um by 499.5 um. The top's 284
 signal pins stand on the south edge under the spine, alternately on M5 and
 M7 at 0.28 um, from west to east: ``s_axis_*``, the ``s_axil_*`` channels
 (aw, w, b, ar, r), ``reg_clk_phase``, ``clk``, ``rst_n``, ``reg_rst_n``,
@@ -180,14 +180,18 @@ Power grid
 level      layer        width        pitch      role
 =========  ===========  ===========  =========  ===========================================
 lane       M1, M2       0.018        0.54       rails on the rows
-lane       M5           0.12         5.4        straps, over the macros onto their M4 rails
+lane       M5           0.12         2.7        straps, over the macros onto their M4 rails
 lane       M6           0.288        5.4        straps, the lane's supply pins
 top        M1, M2       0.018        0.54       rails in the spine and channels
-top        M5, M6       as the lane  5.4        straps in the spine and channels
+top        M5           0.12         2.7        straps in the spine and channels
+top        M6           0.288        5.4        straps in the spine and channels
 top        M7           0.544        10.8       straps over the whole die, the top's supply pins
 =========  ===========  ===========  =========  ===========================================
 
-Each M7 strap that crosses a lane drops onto the lane's M6 straps. The vias
+The M5 straps stand at half the platform's pitch. Most of the drop is in the
+M1 and M2 rails between two M5 straps, where it grows with the square of the
+distance, so the closer straps cut it to about a quarter. Each M7 strap that
+crosses a lane drops onto the lane's M6 straps. The vias
 from M6 to M7 use a cut pitch of 0.078 um, because the default arrays break
 the V6 spacing rule.
 
@@ -201,6 +205,12 @@ level       share of supply   macro power
 lane        1.5%              12 x 2 mW + 8 x 3 mW = 48 mW per lane
 top         1.5%              none of its own; 4 lanes through M7
 ==========  ================  =====================================
+
+An estimate on the placed lane (typical corner, 0.7 V, inputs toggling at
+0.2, fed at the M6 pins) gave 99 mW and a worst drop of 1.8% on VDD with the
+M5 straps at 2.7 um, and 3.1% at the platform's 5.4 um. The worst points lie
+in the densest part of the pixel channel, and the average drop is 0.03%. The
+drop at the workload's activity is measured by sign-off.
 
 Lane port budgets
 -----------------
@@ -317,17 +327,20 @@ before it saved, and runs again only when the content of its inputs changes:
 each stage keeps a key, a hash of its input files and settings, under
 ``build/flow``.
 
-================  ==================================================  =====================
-target            does                                                restarts from
-================  ==================================================  =====================
-lane-synth        synthesis of ``ltm_lane``                           RTL
-lane-floorplan    outline, pins, macro columns, taps, power grid      ``1_synth.odb``
-lane-place        global placement, repair, detailed placement        ``2_floorplan.odb``
-lane-abstract     abstract LEF and one timing view per corner         ``3_place.odb``
-top-synth         synthesis of ``ltm_top`` with the lane views        RTL, lane views
-top-floorplan     die, pins, lane placements, taps, power grid        ``1_synth.odb``
-top-place         placement of the top                                ``2_floorplan.odb``
-================  ==================================================  =====================
+==================  ==================================================  =====================
+target              does                                                restarts from
+==================  ==================================================  =====================
+lane-synth          synthesis of ``ltm_lane``                           RTL
+lane-floorplan      outline, pins, macro columns, taps, power grid      ``1_synth.odb``
+lane-global-place   global placement alone, for a quick run             ``2_floorplan.odb``
+lane-place          global placement, repair, detailed placement        ``2_floorplan.odb``
+lane-abstract       abstract LEF and one timing view per corner         ``3_place.odb``
+top-synth           synthesis of ``ltm_top`` with the lane views        RTL, lane views
+top-floorplan       die, pins, lane placements, taps, power grid        ``1_synth.odb``
+top-place           placement of the top                                ``2_floorplan.odb``
+lane-check          floorplan and scan target check of the placed lane  ``3_place.odb``
+top-check           the same for the placed top                         ``3_place.odb``
+==================  ==================================================  =====================
 
 Run a stage and every stage before it that changed::
 
@@ -340,14 +353,13 @@ corners loaded the fast view takes the slow corner's clock-to-output. They are
 written from the placed lane and without port drivers, so their figures are
 estimates until the lane is routed.
 
-To check a placed database against the floorplan and scan targets, run::
-
-    CHECK_LEVEL=lane CHECK_DB=build/flow/lane/results/asap7/ltm_lane/base/3_place.odb \
-      CHECK_SETTINGS=flow/lane/floorplan.mk openroad -no_init -exit tests/check_floorplan.tcl
-
-The check covers utilization on the lane outline, the keep-outs, the channel
-and corridor widths against their minimums, the pin edge, height, layer and
+``make lane-check`` holds the placed lane to the floorplan and scan targets:
+utilization on the lane outline, the keep-outs, the channel, corridor and
+port-strip widths against their minimums, the pin edge, height, layer and
 order, the macro orientations, the routing and supply layers and the scan
-ports. With ``CHECK_LEVEL=top`` it covers the lane placements, the plain
-channels, the lanes' pin clusters and the top's pin row instead. It ends with
-a line of passed and failed checks and exits with 1 on any failure.
+ports. ``make top-check`` covers the lane placements, the plain channels, the
+lanes' pin clusters and the top's pin row instead. Both run
+``tests/check_floorplan.tcl``, which you can also point at any database with
+``CHECK_LEVEL``, ``CHECK_DB`` and ``CHECK_SETTINGS``. It ends with a line of
+passed and failed checks and exits with 1 on any failure. It does not trace
+scan chains, because scan insertion is not yet part of the flow.

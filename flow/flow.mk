@@ -41,14 +41,17 @@ TOP_SDC = constraints/ltm_common.sdc constraints/ltm_top.func.sdc
 KEY_lane-synth := $(call content_hash,$(LANE_RTL) $(LANE_SDC) flow/lane/config.mk flow/lane/sources.mk,$(SYNTH_DONT_USE))
 KEY_lane-floorplan := $(call content_hash,flow/lane/floorplan.mk flow/lane/pins.tcl flow/lane/macros.tcl flow/lane/pdn.tcl,$(FLOW_DONT_USE) $(KEY_lane-synth))
 KEY_lane-place := $(call content_hash,flow/lane/place.mk,$(KEY_lane-floorplan))
+KEY_lane-global-place := $(KEY_lane-place)
 KEY_lane-abstract := $(call content_hash,flow/abstract.tcl,$(KEY_lane-place))
 KEY_top-synth := $(call content_hash,$(TOP_RTL) $(TOP_SDC) flow/top/config.mk flow/top/sources.mk,$(SYNTH_DONT_USE) $(KEY_lane-abstract))
 KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth))
 KEY_top-place := $(call content_hash,flow/top/place.mk,$(KEY_top-floorplan))
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place flow-keys FORCE
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-abstract top-synth top-floorplan top-place \
+        lane-check top-check flow-keys FORCE
 lane-synth: $(FLOW_BUILD)/lane-synth.done
 lane-floorplan: $(FLOW_BUILD)/lane-floorplan.done
+lane-global-place: $(FLOW_BUILD)/lane-global-place.done
 lane-place: $(FLOW_BUILD)/lane-place.done
 lane-abstract: $(FLOW_BUILD)/lane-abstract.done
 top-synth: $(FLOW_BUILD)/top-synth.done
@@ -57,7 +60,7 @@ top-place: $(FLOW_BUILD)/top-place.done
 
 # Show the stage keys
 flow-keys:
-	@$(foreach stage,lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place,echo "$(stage) $(KEY_$(stage))";)
+	@$(foreach stage,lane-synth lane-floorplan lane-global-place lane-place lane-abstract top-synth top-floorplan top-place,echo "$(stage) $(KEY_$(stage))";)
 
 # Rewrite a key only when it changed
 $(FLOW_BUILD)/%.key: FORCE
@@ -74,6 +77,12 @@ $(FLOW_BUILD)/lane-synth.done: $(FLOW_BUILD)/lane-synth.key
 $(FLOW_BUILD)/lane-floorplan.done: $(FLOW_BUILD)/lane-floorplan.key $(FLOW_BUILD)/lane-synth.done
 	@echo "flow: lane floorplan from $(LANE_RESULTS)/1_synth.odb"
 	$(ORFS_LANE) $(FLOW_CELLS) do-floorplan
+	@cp $< $@
+
+# Global placement alone, for a quick run
+$(FLOW_BUILD)/lane-global-place.done: $(FLOW_BUILD)/lane-global-place.key $(FLOW_BUILD)/lane-floorplan.done
+	@echo "flow: lane global placement from $(LANE_RESULTS)/2_floorplan.odb"
+	$(ORFS_LANE) $(FLOW_CELLS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@cp $< $@
 
 $(FLOW_BUILD)/lane-place.done: $(FLOW_BUILD)/lane-place.key $(FLOW_BUILD)/lane-floorplan.done
@@ -109,5 +118,14 @@ $(FLOW_BUILD)/top-place.done: $(FLOW_BUILD)/top-place.key $(FLOW_BUILD)/top-floo
 	@echo "flow: top placement from $(TOP_RESULTS)/2_floorplan.odb"
 	$(ORFS_TOP) $(FLOW_CELLS) do-place LANE_VIEWS=$(LANE_RESULTS)
 	@cp $< $@
+
+# Floorplan and scan target checks of the placed levels
+lane-check: lane-place
+	CHECK_LEVEL=lane CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_SETTINGS=flow/lane/floorplan.mk \
+	  openroad -threads 1 -no_init -exit tests/check_floorplan.tcl
+
+top-check: top-place
+	CHECK_LEVEL=top CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_SETTINGS=flow/top/floorplan.mk \
+	  openroad -threads 1 -no_init -exit tests/check_floorplan.tcl
 
 FORCE:

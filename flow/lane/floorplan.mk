@@ -3,16 +3,16 @@
 # The outline, the macro columns and the pins are derived in the
 # specification's floorplan section. The width is a multiple of 0.432 um
 # (sites and M5 tracks), the height of 2.16 um (rows and M4 tracks).
-export LANE_WIDTH ?= 159.84
-export LANE_HEIGHT ?= 239.76
+export LANE_WIDTH ?= 158.544
+export LANE_HEIGHT ?= 237.6
 export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 # The core stands two rows and eight sites inside the outline, so that the
 # outermost rails keep their vias.
 export CORE_AREA = 0.432 0.54 $(shell awk 'BEGIN { print $(LANE_WIDTH) - 0.432 }') $(shell awk 'BEGIN { print $(LANE_HEIGHT) - 0.54 }')
 # The channels split the free width in the ratio of the logic that they hold.
 # The port strip along the spine edge takes the rest.
-export LANE_GRID_CHANNEL = 48.9
-export LANE_PIXEL_CHANNEL = 29.2
+export LANE_GRID_CHANNEL = 48.0
+export LANE_PIXEL_CHANNEL = 28.8
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export FOOTPRINT_TCL = $(LTM_ROOT)/flow/lane/pins.tcl
