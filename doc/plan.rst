@@ -318,3 +318,9 @@ the slicer waits for exchanged neighbour gains.
 until the gains are stored and the grid is clear, and after a core reset
 while the grid is cleared for the first time. ``lane_ingress`` starts no
 frame while ``fin_busy`` is high.
+
+.. include:: plan_pixel.rst
+
+.. include:: plan_top.rst
+
+.. include:: plan_flow.rst

@@ -1,5 +1,5 @@
 Floorplan, power and clocks
-===========================
+---------------------------
 
 The lane partition ``ltm_lane`` is hardened once and placed four times in
 ``ltm_top``, two mirrored pairs either side of a vertical spine. Each lane is
@@ -13,7 +13,7 @@ All coordinates of the lane are master coordinates, with the spine edge on
 the east. Sizes are in um, times in ps.
 
 Lane outline
-------------
+~~~~~~~~~~~~
 
 The outline follows from the area that placement measures, at 54% of the
 outline for standard cells and macros together. The first synthesis of the
@@ -51,7 +51,7 @@ The core stands 0.432 um (eight sites) inside the west and east edges and
 the outline and the outermost rails keep their vias.
 
 Macro columns
--------------
+~~~~~~~~~~~~~
 
 The macros stand in four columns, flush with the top of the core. Every
 macro has its pins on the west edge of its master, so a column whose pins
@@ -112,7 +112,7 @@ so that its pins can be reached and the rows beside it get their taps. Taps
 stand every 25 um along each row.
 
 Lane pins
----------
+~~~~~~~~~
 
 All 252 signal pins, the clock pin included, are on M4 on the east edge,
 from 0.97 um to 50.5 um above the bottom edge. They sit on every fourth M4
@@ -140,7 +140,7 @@ faces the center channel and the order read outward from the center line is
 the same for all four lanes.
 
 Top floorplan
--------------
+~~~~~~~~~~~~~
 
 The die is built around the lanes. The spine and the center channel are
 just under the 12 um limit of a plain channel, and the foot strip along the
@@ -174,7 +174,7 @@ Each bus is in ascending bit order from west to east. The row is 79 um long
 and centered on the spine.
 
 Power grid
-----------
+~~~~~~~~~~
 
 =========  ===========  ===========  =========  ===========================================
 level      layer        width        pitch      role
@@ -213,7 +213,7 @@ in the densest part of the pixel channel, and the average drop is 0.03%. The
 drop at the workload's activity is measured by sign-off.
 
 Lane port budgets
------------------
+~~~~~~~~~~~~~~~~~
 
 Every lane port is registered inside the lane, and on the other side meets a
 spine station in the center channel or ``ltm_xchg``, one register stage away.
@@ -246,7 +246,7 @@ the early half. In shift mode every lane and top port takes 4,000 ps (40% of
 the 10 ns period) on either side, with a minimum of 0.
 
 Clock plan
-----------
+~~~~~~~~~~
 
 ``clk`` enters at the foot of the spine. A hand-placed buffer chain runs up
 the spine to a tap point in the center channel and branches to the four lane
@@ -274,7 +274,7 @@ cell. Through placement it stays barred, because port buffering and repair
 would use it as an ordinary buffer. The tree itself is built in a later stage.
 
 Constraints
------------
+~~~~~~~~~~~
 
 The constraints are written for two modes at each level, in ps and fF, and
 share one file of drivers, loads, derates and uncertainty.
@@ -317,7 +317,7 @@ The flow reads the functional constraints with ``scan_en`` left free
 as well. Sign-off holds it at 0 in functional mode.
 
 Running the flow
-----------------
+~~~~~~~~~~~~~~~~
 
 The flow runs OpenROAD-flow-scripts on the ASAP7 platform with the project's
 own hooks for pins, macros and the power grid. Synthesis maps at the slow

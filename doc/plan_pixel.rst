@@ -1,5 +1,5 @@
 Lane pixel path
-===============
+---------------
 
 The pixel path of a lane takes one pixel per step from its input buffer,
 builds the pyramid in eight line stores, forms the bands at the collapse
@@ -8,7 +8,7 @@ output buffer. Every register that holds a pixel's data changes only in a
 step, so a stall anywhere freezes the whole path without losing a pixel.
 
 Pixel step
-----------
+~~~~~~~~~~
 
 ``lane_ingress`` raises ``step`` in a cycle in which::
 
@@ -22,7 +22,7 @@ a register output or one gate from one, because ``step`` fans out to about
 3,000 flops and the line-store enables.
 
 Positions
-~~~~~~~~~
+^^^^^^^^^
 
 The step that takes the first pixel of a frame is step 0. Step ``s`` enters
 input position ``(x, y)`` with ``s = y W + x``, for ``y`` from 0 to
@@ -39,7 +39,7 @@ because ``W`` is a multiple of 8, the collapse column ``X`` has
 ``X mod 8 = (x + 5) mod 8`` in every row.
 
 Line stores
------------
+~~~~~~~~~~~
 
 The stores hold only the unsigned 16-bit Gaussian rows, four pixels to a
 word, pixel ``4q + i`` of a row in bits ``16i + 15 : 16i`` of word ``q``.
@@ -59,7 +59,7 @@ level-2 row ``ceil(W / 16)`` words (at most 64). When ``W`` is an odd
 multiple of 8, the last level-2 word of a row holds two pixels.
 
 Row schedule
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 While input row ``y`` arrives, the collapse works on row ``y - 6`` (and on
 the last eleven pixels of row ``y - 7`` at the start of the row).
@@ -90,7 +90,7 @@ go from the reduce output straight into the collapse window (the level-2
 bypass), and no read of ``Q`` is made in such a row.
 
 Access phases
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 Each access type has its own phase, and an access is made only in a step.
 
@@ -143,7 +143,7 @@ Read data is captured in the cycle after the read whether or not that cycle
 is a step, so that the data is never lost in a stall.
 
 Read-ahead words
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 =====================  ======================================================
 stream                 buffering
@@ -163,7 +163,7 @@ word, and the next step does not use the stream, so the capture never
 overtakes a use.
 
 Accesses per store
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 The counts below were measured over two random frames at each width. The
 schedule is the same at every width, so only the share of row-end prefetches
@@ -183,7 +183,7 @@ row, one read in 4 steps while it is a reduce row, and a third access once
 per row, at ``x = W - 3``, when the next row's first word is prefetched.
 
 Expand and bands
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 The collapse keeps a window of two columns of each stream: level-1 columns
 ``X div 2`` and ``min(X div 2 + 1, W/2 - 1)``, level-2 columns ``X div 4``
@@ -210,7 +210,7 @@ The rows follow the same table with ``P`` for ``a``, ``Q`` for ``b`` and
 ``Y mod 4`` for ``X mod 4``.
 
 Pipeline lag and flush
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ==========================  ============  ========================================
 stage                       steps after   contents
@@ -232,7 +232,7 @@ that pushes the frame's last pixel into the output buffer, and at full rate
 it takes as many cycles as steps.
 
 Remap pipeline
---------------
+~~~~~~~~~~~~~~
 
 The three curves run in parallel on ``|detail|``, ``|mid|`` and ``base``.
 
@@ -251,7 +251,7 @@ leave with ``pt_e0``, ``pt_e1`` and ``pt_z``. ``pt_x`` and ``pt_y`` come
 from a counter that restarts on the first pixel of a frame.
 
 Collapse pipeline
------------------
+~~~~~~~~~~~~~~~~~
 
 ``lane_collapse`` delays the bands by ``SLICER_LATENCY`` steps, so that the
 last delay register holds the same pixel as ``sl_g0`` and ``sl_g1``. It
@@ -260,7 +260,7 @@ keeps bits 32 to 11 of each product, and in the third step adds both terms,
 rounded with bit 11, to the base and clamps the sum to 0 to 65,535.
 
 Buffers
--------
+~~~~~~~
 
 The input ready is a credit. The lane lowers ``px_in_ready`` at the edge at
 which its buffer would hold more than ``16 - 8`` pixels, because up to 8
@@ -279,7 +279,7 @@ The input buffer entries shift toward the head, so that the head pixel and
 its frame marks are registers and ``step`` stays shallow.
 
 Frame control
--------------
+~~~~~~~~~~~~~
 
 =========  =============================================================
 state      lane behaviour
@@ -301,7 +301,7 @@ and finish states, while a copy holds the lane and from a core reset until
 the first copy has ended.
 
 Configuration at the lane
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``lane_cfg`` raises ``st_hold`` when it sees ``cfg_req`` while the lane is
 idle and ``fin_busy`` is low, and writes each word into the active set as it

@@ -1,5 +1,5 @@
 Top level
-=========
+---------
 
 The top level holds the register block on the register clock, and on the
 core clock the configuration broadcast, the stream distribution, the edge
@@ -15,7 +15,7 @@ edge after a reset port changes, and edge *L* is the last edge at which it
 is still sampled asserted.
 
 Register clock
---------------
+~~~~~~~~~~~~~~
 
 The register clock is a toggle flop on ``clk`` followed by the clock
 multiplexer ``u_clkrst/u_reg_clock_mux``, where the generated clock is
@@ -54,7 +54,7 @@ register-clock flop already holds the outputs low, so the paths from it to
 the ``s_axil_*`` ready and valid outputs are false for timing.
 
 Resets
-------
+~~~~~~
 
 ``rst_n`` and ``reg_rst_n`` are each synchronized by two core-clock flops.
 The register reset then passes a core flop that changes only between
@@ -64,7 +64,7 @@ outputs of the register bus, so that no handshake completes from the first
 cycle of a reset.
 
 Core reset alone
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 =======  ===================================================================
 edge     effect of ``rst_n`` low
@@ -90,7 +90,7 @@ port is released, which needs *L* of at least 8. The top's harness fails at
 7 and passes at 8.
 
 Register reset alone
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 =========  ================================================================
 edge       effect of ``reg_rst_n`` low
@@ -113,7 +113,7 @@ has left reset, with the reset values. The register bus channels open again
 the port is still low, which needs *L* of at least 4.
 
 Both resets
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Each domain behaves as above. In addition, once both synchronized resets
 have been low for four cycles, the divider is cleared and the register clock
@@ -128,7 +128,7 @@ the register reset keeps the register bus outputs low. The channels open 12
 edges after a release of both ports together.
 
 Minimum lengths
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 ======================  =======  ==========================================
 reset                   cycles   bound
@@ -147,7 +147,7 @@ resolves one cycle late and for a lane that needs one more cycle for its
 own reset.
 
 Configuration copy
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``ltm_cfg_bcast`` starts a copy after every core reset and whenever
 ``commit_pending`` is set and the previous copy has been acknowledged. It
@@ -191,7 +191,7 @@ waits until the register domain has left reset, and sends all 55 words with
 the reset values. The lanes stay in hold in between.
 
 Stream buffers
---------------
+~~~~~~~~~~~~~~
 
 The ready signals are credits that pass two stations each way, so each
 receiver needs room for every pixel that is still on the spine when it
@@ -229,7 +229,7 @@ lane input margin 5 (stub lane)        lane buffer overflow
 =====================================  ========================
 
 Register block
---------------
+~~~~~~~~~~~~~~
 
 These rules complete the register map of the interface.
 
