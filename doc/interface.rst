@@ -93,8 +93,9 @@ Registers
 ---------
 
 The register block is AXI4-Lite with 12-bit byte addresses and 32-bit data.
-Every register is one 32-bit word at a word-aligned address. Unused bits
-read 0 and ignore writes. ``wstrb`` is honoured per byte. Addresses that are
+Every register is one 32-bit word at a word-aligned address, and address
+bits 1:0 are ignored. Unused bits read 0 and ignore writes. A sticky status
+bit that is set in the same cycle as a write of 1 clears it stays set. ``wstrb`` is honoured per byte. Addresses that are
 not listed read 0, ignore writes and respond OKAY. Writes and reads are
 handled independently, with one transfer of each kind outstanding. ``aw``
 and ``w`` may arrive in either order or together.
@@ -149,7 +150,10 @@ the new set.
 * A commit with WIDTH outside 32 .. 1,024 or not a multiple of 8, or HEIGHT
   outside 16 .. 2,560 or not a multiple of 16, commits nothing, sets
   COMMIT_ERROR and responds SLVERR.
-* Writes to the working set are never held off, also during a copy.
+* Writes to the working set are never held off, also during a copy. Note
+  that a held commit keeps its write response outstanding, and the block
+  takes one write at a time, so the next write waits for that response.
+  COMMIT_PENDING reads 1 while a commit is held.
 * A write and a read of one register that complete in the same register
   cycle: the read returns the value from before the write.
 
