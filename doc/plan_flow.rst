@@ -195,7 +195,7 @@ crosses a lane drops onto the lane's M6 straps. The vias
 from M6 to M7 use a cut pitch of 0.078 um, because the default arrays break
 the V6 spacing rule.
 
-The static drop of 3% per rail is shared between the levels, because their
+The static drop of 3% per rail is split between the levels, because their
 drops add. Macro power counts 2 mW for each single-port and 3 mW for each
 two-port macro.
 
