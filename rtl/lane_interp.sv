@@ -151,13 +151,13 @@ module lane_interp
     gain1 <= lerp_end(start5[1], 25'(signed'(high5[1]) * 25'sd16 + signed'(low5[1])));
   end
 
-  // a + ((product + 128) >> 8), where product = (b - a) * w
+  // Form a + ((product + 128) >> 8), where product = (b - a) * w, as one
+  // sum with a placed above the rounding bits, so that a single carry chain
+  // remains. The result lies between a and b.
   function automatic logic [GAIN_BITS-1:0] lerp_end(input logic [GAIN_BITS-1:0] start, input logic signed [24:0] product);
-    logic signed [24:0] rounded;
-    logic signed [24:0] total;
-    rounded = (product + 25'sd128) >>> 8;
-    total = signed'({9'd0, start}) + rounded;
-    return total[GAIN_BITS-1:0];
+    logic signed [25:0] total;
+    total = signed'({2'd0, start, 8'd128}) + 26'(product);
+    return total[GAIN_BITS+7:8];
   endfunction
 
 endmodule
