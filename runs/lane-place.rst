@@ -31,3 +31,21 @@ lane has not met the placement gate.
 IR drop from the flow's own analysis on the placed lane (default activity,
 supply fed over the M6 pins): 1.79% on VDD against the lane's 1.5% share.
 This is an estimate, not sign-off's figure.
+
+Figures by run
+--------------
+
+=====================  ===================  ========  ========  ======  ============  =======
+run                    outline (um)         WNS (ps)  TNS (ns)  ends    cell area     util.
+=====================  ===================  ========  ========  ======  ============  =======
+lane-place-2           156.816 x 235.44     -288.3    -503.0    3,703   10,980 um2    55.0%
+lane-place-5           159.84 x 239.76      -297.8    -626.4    3,844   10,618 um2    52.0%
+lane-place-6           158.544 x 237.6      -311.8    -681.6    3,836   10,628 um2    52.9%
+=====================  ===================  ========  ========  ======  ============  =======
+
+lane-place-2 had M5 straps of 5.4 um over the macros, and the flow's IR
+estimate read 3.1%; lane-place-5 narrowed them to 2.7 um, which read 1.8%.
+About 3,200 of the failing endpoints start at ``u_cfg`` registers: the frame
+geometry compare drives the pipeline-wide step enable, which then fans out
+through about 300 ps of buffers. Worst hold before the clock tree is
+-16.0 ps, and SLVT is 1.4% of the cells.

@@ -23,19 +23,20 @@ yet, and placed timing misses its target.
 |---|---|---|---|
 | throughput | at least 4.2 Gpixel/s | 4.2418 Gpixel/s | bench `test=workload` |
 | output against the model | bit-exact | 10 of 10 bench runs equal | bench, both levels |
-| core clock, setup at SS | 943 ps, slack not negative | placed WNS -311.8 ps (lane), -272.4 ps (top) | lane-place-6, top-place-1 |
+| core clock, setup at SS | 943 ps, slack not negative | placed WNS -311.8 ps (lane), -277.8 ps (top) | lane-place-6, top-place-3 |
 | placement gate | WNS no worse than -47 ps | missed at both levels | as above |
 | cells, lane | 26,000 planned, 52,000 ceiling | 78,751 after synthesis | lane-place-6 |
-| cells, top's own logic | 10,000 planned | 16,072 after synthesis | top-place-1 |
+| cells, top's own logic | 10,000 planned | 16,072 after synthesis, 15,029 placed | top-place-1, top-place-3 |
 | SRAM macros | 80 | 80 (20 a lane) | lane-place-6 |
 | lane utilization | 54% | 52.9% at placement (54.9% with scan flops, estimated) | lane-place-6 |
 | lane outline | 1.5 times as tall as wide | 158.544 x 237.6 um | lane-place-6 |
-| plain channels | at most 12 um | spine and centre channel 12 um by construction; not measured by a script | top-place-1 |
+| plain channels | at most 12 um | spine 11.988, centre channel 11.88, foot strip 11.88 um (floorplan check) | top-place-3 |
+| top global routing | no overflow | overflow 5,298 at the foot of the spine | top-place-3 |
 | routing layers | M1-M6 lane, M1-M7 top | set in the flow; lane pins checked on M4 | floorplan check |
-| static IR drop | 1.5% a level | 1.79% in the lane, flow's own estimate | lane-place-5 |
+| static IR drop | 1.5% a level | 1.8% in the lane, the flow's own estimate | lane-place-5 |
 | insertion delay, skew | 595 / 714 ps, 100 ps | not built yet | |
 | hold buffers | under 10% of cell area | not built yet | |
-| SLVT share | at most 25% | 0% after synthesis (LVT only) | lane-place-6 |
+| SLVT share | at most 25% | 1.4% (lane), 0.1% (top) after placement | lane-place-6, top-place-3 |
 
 ## Layout
 
@@ -88,6 +89,12 @@ Open, each with its figure in `signoff/pending`:
 * The lane is about three times its planned cell count, above the
   specification's ceiling, and BINS has not yet been set from the count
   (6 bins would come nearest).
+* The top's global routing overflows at the foot of the spine, where all
+  port wires meet a foot strip under 12 um tall; the fix changes the
+  floorplan.
+* The stream ports and the register bus outputs are not all registered at
+  the foot (stream valid and ready reach the stripe's counters, and the raw
+  resets gate the ready and valid outputs).
 * Mutants do not run: the unmutated run on the RTL as Yosys reads it fails.
 * Scan insertion, clock trees, routing, GDS, the lane's timing views from a
   routed database, the project's own scripts (scan shift, four-state
