@@ -321,6 +321,8 @@ frame while ``fin_busy`` is high.
 
 .. include:: plan_pixel.rst
 
+.. include:: plan_grid.rst
+
 .. include:: plan_top.rst
 
 .. include:: plan_flow.rst
