@@ -74,9 +74,9 @@ module lane_exchange
       xchg_e_out_tag <= '0;
     end else begin
       xchg_w_out_valid <= fin_tx_w_valid | sl_tx_w_valid;
-      xchg_w_out_tag <= fin_tx_w_valid ? fin_tx_w_tag : sl_tx_w_tag;
+      xchg_w_out_tag <= fin_tx_w_valid ? fin_tx_w_tag : sl_tx_w_valid ? sl_tx_w_tag : '0;
       xchg_e_out_valid <= fin_tx_e_valid | sl_tx_e_valid;
-      xchg_e_out_tag <= fin_tx_e_valid ? fin_tx_e_tag : sl_tx_e_tag;
+      xchg_e_out_tag <= fin_tx_e_valid ? fin_tx_e_tag : sl_tx_e_valid ? sl_tx_e_tag : '0;
     end
   end
 
