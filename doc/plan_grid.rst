@@ -130,20 +130,20 @@ phase when it has received 128 words on each side and sent both answers.
 
 During a frame the slicer's edge buffers ask for single grid rows. The
 server answers only when its own generation of gains equals the one in the
-request, so a lane that has already finished its next frame's gains holds a
-late request until the asker catches up, and one still in its finisher holds
-an early one. An answer is 8 words, two from each gain bank read. A
-request goes ahead of answer words on the same output. Each buffer has at
-most one request outstanding.
+request, so a lane that is still in its finisher holds a neighbour's request
+for the new gains until they are written. An answer is 8 words, two from
+each gain bank read. A request goes ahead of answer words on the same
+output. Each buffer has at most one request outstanding.
 
 Until a first frame has completed after reset, the servers send 4,096 for
 every gain. The finisher's words have priority on the outputs, and the
 slicer uses the remaining cycles.
 
 Note that a server reads the gains from its banks at the time of the
-answer. Lanes must therefore stay within about 1,600 cycles of each other
-(the finisher's time before its rows phase), which the common input stream
-guarantees.
+answer, and that the generation is a single bit. Lanes must therefore stay
+within about 1,600 cycles of each other (the finisher's time before its rows
+phase), which the common input stream guarantees. A request for a generation
+that the server has already replaced would never be answered.
 
 Slicer
 ~~~~~~

@@ -52,7 +52,6 @@ module lane_slicer
   localparam logic [63:0] UNITY_WORD = {4{GAIN_UNITY}};
   localparam logic [6:0] TAG_GAIN_REQUEST = 7'b0001_000;
   localparam logic [4:0] TAG_GAIN_WORD = 5'b0010_0;
-  localparam logic [4:0] NO_ROW = 5'h10;
 
   // geometry
   logic [7:0]  cell_width;
@@ -424,8 +423,9 @@ module lane_slicer
     .clk_gated   (prefetch_lower_clk)
   );
 
+  // The select depends on state only, the late step goes to the gate.
   always_ff @(posedge left_clk) begin
-    left <= load_left_from_west ? west : right;
+    left <= (line_end || start_state != RUNNING) ? west : right;
   end
 
   always_ff @(posedge right_clk) begin

@@ -103,13 +103,6 @@ module lane_splat
   end
 
   logic same_cell;
-  logic [ENERGY_BITS-1:0] add_e0;
-  logic [ENERGY_BITS-1:0] add_e1;
-  logic add_count;
-
-  assign add_e0 = fin_own ? '0 : accumulate_e0;
-  assign add_e1 = fin_own ? '0 : accumulate_e1;
-  assign add_count = !fin_own;
 
   assign same_cell = address_fresh & accumulate_valid & (address_cell == accumulate_cell);
 
@@ -133,17 +126,10 @@ module lane_splat
       forward <= same_cell & address_bank[b] & accumulate_bank[b];
     end
 
-    // The finisher's data passes the adders with nothing added, so that the
-    // bank's write port sees one select and the adds after its read data.
-    always_comb begin
-      if (fin_own) base = fin_wr_data[64*b +: 64];
-      else if (forward) base = previous;
-      else base = rd_data;
-    end
-
-    assign sum[63:40] = base[63:40] + SUM_BITS'(add_e0);
-    assign sum[39:16] = base[39:16] + SUM_BITS'(add_e1);
-    assign sum[15:0] = base[15:0] + COUNT_BITS'(add_count);
+    assign base = forward ? previous : rd_data;
+    assign sum[63:40] = base[63:40] + SUM_BITS'(accumulate_e0);
+    assign sum[39:16] = base[39:16] + SUM_BITS'(accumulate_e1);
+    assign sum[15:0] = base[15:0] + COUNT_BITS'(1);
 
     always_ff @(posedge clk) begin
       previous <= sum;
@@ -154,7 +140,7 @@ module lane_splat
     assign wr_en = fin_own ? fin_wr_en[b] : accumulate_valid & accumulate_bank[b];
     assign wr_addr = fin_own ? fin_wr_addr[7*b +: 7] : accumulate_cell;
     assign wr_mask = {32'hffff_ffff, {32{~(fin_own & fin_wr_high[b])}}};
-    assign wr_data = sum;
+    assign wr_data = fin_own ? fin_wr_data[64*b +: 64] : sum;
 
     ltm_sram_2p128x64 u_bank (
       .clk     (clk),
