@@ -120,9 +120,18 @@ module lane_slicer
   logic              region_end;
   logic              row_change;
 
+  // last column and row, registered because they only change between frames
+  logic [X_BITS-1:0] last_x;
+  logic [Y_BITS-1:0] last_y;
+
+  always_ff @(posedge clk) begin
+    last_x <= X_BITS'(cfg_width - 11'd1);
+    last_y <= cfg_height - 12'd1;
+  end
+
   assign sample = step & pt_valid;
-  assign line_end = next_x == X_BITS'(cfg_width - 11'd1);
-  assign last_line = next_y == cfg_height - 12'd1;
+  assign line_end = next_x == last_x;
+  assign last_line = next_y == last_y;
   assign phase_x_step = phase_x + 9'd2;
   assign phase_y_step = phase_y + 9'd2;
   assign region_end = phase_x_step >= double_width;
