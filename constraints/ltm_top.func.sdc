@@ -65,6 +65,13 @@ if {$scan_en_free} {
 set_output_delay {*}$core -max 377 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# Drop the scan outputs' setup checks
+# scan_out carries data only while scan_en shifts the chains, and the shift
+# mode times it at the shift period. A lane's chain ends up to 750 ps behind
+# its clock pin, which the functional budget of 377 ps cannot hold. Hold
+# stays checked, so the tester's sampling edge is still protected.
+set_false_path -setup -to [get_ports scan_out*]
+
 # Budget the register bus
 set register [at_mean_arrival reg_clk]
 set axil_inputs [get_ports -filter "direction == input" s_axil_*]
@@ -79,8 +86,10 @@ set_output_delay -clock s_axil_master_clk -max 943 -add_delay $axil_outputs
 set_output_delay -clock s_axil_master_clk -min 0 -add_delay $axil_outputs
 
 # Resets
+# The resets' input delay has no reference pin, so that their bound below
+# counts from the port and not from the core clock's arrival at a register.
 set resets [get_ports {rst_n reg_rst_n}]
-set_input_delay {*}$core 0 $resets
+set_input_delay -clock core_clk 0 $resets
 
 # Bound the asynchronous resets
 # rst_n and reg_rst_n have no timing relation to clk. They reach the first

@@ -11,14 +11,16 @@ export LTM_SDC := $(SDC_FILE)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Own trunk
-# The tree is built only behind the pad chain and on the register clock. The
-# lanes' trunk stays as placed. Twelve BUFx6f bring the spine stations to
-# within about 40 ps of the lanes' internal arrival (runs record of the top
-# clock tree).
+# The tree is built only behind the two pad chains. The lanes' trunk stays as
+# placed. On the first routed lane's views, eleven BUFx6f put the top's core
+# flops at a mean of 552 ps at SS (lanes about 620 with their own trees), and
+# 27 behind the register-clock multiplexer put the register block at 684 ps
+# (runs record of the top clock tree).
 export LTM_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export LTM_PAD_BUFFER = BUFx6f_ASAP7_75t_L
-export LTM_PAD_STAGES = 12
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clk_nets {clock_pad_root reg_clk}
+export LTM_PAD_STAGES = 11
+export LTM_REG_PAD_STAGES = 27
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clk_nets {clock_pad_root reg_clock_root}
 
 # Repair margins
 export HOLD_SLACK_MARGIN = 10
