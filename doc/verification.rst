@@ -126,7 +126,9 @@ asserted for 16 cycles.
        overwritten at W = 1,024 (R4), the first slicer window loaded before
        the gains (R9)
    * - ``test=frames``
-     - Three frames of 32 by 16 at full rate, commits while idle that change
+     - Three frames of 32 by 16 at full rate (the second and third noise over
+       the whole pixel range, whose details reach the middle knots of the
+       curves in every stripe), commits while idle that change
        the height to 32 and 48 for the next frame, two gradient frames across
        all four stripes, and the impulse case after a core reset (output
        equals input).
@@ -162,7 +164,9 @@ asserted for 16 cycles.
      - A reset of one kind at every cycle from the launch of a commit to two
        cycles past the end of its copy, as measured at the start of the run.
        Each offset checks the registers and commits again, and every fourth
-       offset runs a frame against the model.
+       offset runs a frame against the model. After a core reset the
+       registers keep their values, so ``kind=core`` undoes only the two
+       registers that each offset changed.
      - R3 and R6
    * - ``test=gains``
      - Five frames of 32 by 16 with known gains. Unity gains with the bin
@@ -188,8 +192,8 @@ Results
 -------
 
 All eleven runs pass on the RTL, and the workload takes every frame at one
-beat a cycle (``bench_gpixel_per_s`` 4.2418 at 943 ps). Together the runs
-take about 12 s of Verilator time.
+beat a cycle (``bench_gpixel_per_s`` 4.2418 at 943 ps). The bench check
+took 36 to 38 s on a loaded machine, close to its 40 s limit.
 
 =============================  =======
 run                            cycles
@@ -201,7 +205,7 @@ run                            cycles
 ``test=stalls,seed=2``         76,702
 ``test=framing``               25,278
 ``test=resets,seed=3``         40,913
-``test=sweep,kind=core``       167,934
+``test=sweep,kind=core``       118,776
 ``test=sweep,kind=reg``        155,686
 ``test=sweep,kind=both``       167,757
 ``test=gains``                 13,764
@@ -331,7 +335,29 @@ Not covered
 * Scan shift is a separate script and is not part of this testbench.
 * The four-state check does not look at ``scan_out``, nor at data outputs
   beyond the equality of the one frame.
-* Gate-level runs and mutants are not reported here.
+* Gate-level runs are not reported here.
+
+Mutants
+-------
+
+The sign-off mutant check at the top catches 26 of 30 drawn mutants (the
+bar is 26) and 17 of 20 in the control draw. Four survivors are left:
+
+* The stripe's last-word compare held true (``ltm_stripe``) lets the
+  stripe take the frame height before the copy ends. Every copy does end
+  with the last word, and until then the lanes hold ``s_axis_tready`` low,
+  so no port sees the difference.
+* Bit 23 of a curve-1 word in the broadcast (``ltm_cfg_bcast``): the lanes
+  keep only nine bits of a curve word.
+* The clock multiplexer's scan-clock input inverted (``ltm_clock_mux``)
+  shows only with ``scan_mode`` high, where the interface specifies no
+  register access. The scan shift script drives that input.
+* A compare of the edge server's hold count (``lane_edge_server``) delays
+  one lane's answers to its neighbour by up to six cycles. In a probe bench
+  at widths of 32 to 256 the slicer kept at least 13 cycles of slack where
+  the delay cut it and never stalled. This was measured, not proved.
+
+The control draw's survivors in ``lane_finisher`` have not been examined.
 
 Post-layout checks
 ------------------

@@ -46,6 +46,7 @@ TEXTURE_FINE = 0x03070D
 TEXTURE_WIDE = 0x01050D
 TEXTURE_TALL = 0x05020C
 TEXTURE_ROUGH = 0x01010E
+TEXTURE_NOISE = 0x000010
 
 # Gradient: 60 a column from 0x1000, noise growing to the right
 GRADIENT = 0x03C810
@@ -219,8 +220,11 @@ def frames():
     cases = Cases("frames")
     cases.config(32, 16, CURVES_A)
     cases.commit()
-    for seed in (0x201, 0x202, 0x203):
-        cases.frame(m.KIND_TEXTURE, seed, TEXTURE_FINE)
+
+    # Noise over the whole range gives details above 32,768, which reach the
+    # middle knots of r0 in every stripe
+    for seed, texture in ((0x201, TEXTURE_FINE), (0x202, TEXTURE_NOISE), (0x203, TEXTURE_NOISE)):
+        cases.frame(m.KIND_TEXTURE, seed, texture)
     cases.config(32, 32, CURVES_B)
     cases.commit()
     cases.frame(m.KIND_TEXTURE, 0x204, TEXTURE_FINE)
@@ -407,6 +411,7 @@ def resets():
 SWEEP_OFFSETS = 160
 SWEEP_FRAME_EVERY = 4
 SWEEP_CHANGES = [(m.ADDR_HEIGHT, 32), (m.ADDR_CURVE[2] + 12, 77)]
+SWEEP_RESTORE = [(m.ADDR_HEIGHT, 16), (m.ADDR_CURVE[2] + 12, CURVES_A[2][3])]
 
 
 def sweep(kind):
@@ -424,7 +429,12 @@ def sweep(kind):
         if kind in ("core", "both"):
             cases.reset_core()
         cases.reads([m.ADDR_WIDTH, m.ADDR_HEIGHT, m.ADDR_CURVE[2] + 12])
-        cases.config(32, 16, CURVES_A)
+
+        # Registers that kept their values need only the two changes undone
+        if kind == "core":
+            cases.writes(SWEEP_RESTORE)
+        else:
+            cases.config(32, 16, CURVES_A)
         cases.commit()
         if offset % SWEEP_FRAME_EVERY == 0:
             cases.frame(m.KIND_TEXTURE, 0x710 + offset, TEXTURE_FINE, CRC)
