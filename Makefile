@@ -32,7 +32,9 @@ ci-rtl:
 	$(SIGNOFF) run signoff/ltm_lane.toml --only $(CI_RTL_CHECKS) -j 4 --out build/ci/lane-rtl
 	$(SIGNOFF) run signoff/ltm_top.toml --only $(CI_RTL_CHECKS) -j 4 --out build/ci/top-rtl
 
-ci-flow: lane-place top-synth
+# The floorplan check reads the lane after its scan stage, which holds the
+# cells that the floorplan was sized for.
+ci-flow: lane-scan top-synth
 	$(SIGNOFF) run signoff/ltm_lane.toml --early $(LANE_PLACED) --out build/ci/lane-early
 	$(SIGNOFF) run signoff/ltm_top.toml --early $(TOP_NETLIST) --out build/ci/top-early
 	CHECK_LEVEL=lane CHECK_DB=$(LANE_PLACED) CHECK_SETTINGS=flow/lane/floorplan.mk \

@@ -23,11 +23,15 @@ source constraints/ltm_common.sdc
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set inputs [get_ports -filter "direction == input" {rst_n px_* cfg_* xchg_* scan_in}]
-if {$scan_en_free} {
-  set inputs [concat $inputs [get_ports scan_en]]
-}
 set outputs [all_outputs]
 set_input_delay {*}$core -max 460 $inputs
 set_input_delay {*}$core -min 25 $inputs
 set_output_delay {*}$core -max 460 $outputs
 set_output_delay {*}$core -min 0 $outputs
+if {$scan_en_free} {
+  # The flow times the free scan_en from the start of the cycle, because it
+  # changes only while the clock waits between shift and capture. With the
+  # port budget instead, its tree of about 600 ps missed every clock gate's
+  # test pin by 250 ps after the clock tree.
+  set_input_delay {*}$core 0 [get_ports scan_en]
+}

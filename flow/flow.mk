@@ -31,7 +31,9 @@ CTS_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(filter-out HB1xp67,$(XP_CELLS)
 # a path needs it, which keeps SLVT under its share of the cells.
 SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+# The flow's steps of one stage run one after another, also under make -j,
+# because a later step reads the database that the one before it writes.
+ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 SYNTH_CELLS = DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 FLOW_CELLS = DONT_USE_CELLS="$(FLOW_DONT_USE)"
 CTS_CELLS = DONT_USE_CELLS="$(CTS_DONT_USE)"
@@ -45,6 +47,13 @@ TOP_RESULTS = $(FLOW_BUILD)/top/results/asap7/ltm_top/base
 
 # Hash the content and names of files
 content_hash = $(shell { echo '$(2)'; for file in $(1); do echo "$$file"; cat "$$file" 2>/dev/null || echo missing; done; } | sha256sum | cut -c1-16)
+
+# Keep the detailed router's database and markers
+# The ECO stage starts from these copies, so that it can run again alone.
+define keep_route
+	cp $(1)/results/asap7/$(2)/base/5_2_route.odb $(1)/results/asap7/$(2)/base/5_2_route_drt.odb
+	cp $(1)/reports/asap7/$(2)/base/5_route_drc.rpt $(1)/reports/asap7/$(2)/base/5_route_drc_drt.rpt
+endef
 
 # Stop the detailed router after five iterations
 # In the first full pass ten markers stayed from the tenth iteration on, and
@@ -60,23 +69,24 @@ KEY_lane-place := $(call content_hash,flow/lane/place.mk,$(KEY_lane-floorplan))
 KEY_lane-global-place := $(KEY_lane-place)
 KEY_lane-abstract := $(call content_hash,flow/abstract.tcl,$(KEY_lane-place))
 KEY_lane-scan := $(call content_hash,flow/scan.tcl,$(KEY_lane-place))
-KEY_lane-cts := $(call content_hash,flow/lane/route.mk flow/pre_cts.tcl flow/post_cts.tcl,$(CTS_DONT_USE) $(KEY_lane-scan))
+KEY_lane-cts := $(call content_hash,flow/lane/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/port_clock.tcl,$(CTS_DONT_USE) $(KEY_lane-scan))
 KEY_lane-grt := $(KEY_lane-cts)
 KEY_lane-route := $(call content_hash,,$(LANE_ROUTE_ITERATIONS) $(KEY_lane-cts))
 KEY_lane-final := $(KEY_lane-route)
 KEY_lane-views := $(call content_hash,flow/abstract.tcl,$(KEY_lane-final))
 KEY_top-synth := $(call content_hash,$(TOP_RTL) $(TOP_SDC) flow/top/config.mk flow/top/sources.mk,$(SYNTH_DONT_USE) $(KEY_lane-abstract))
-KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth) $(KEY_lane-views))
+KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth))
 KEY_top-place := $(call content_hash,flow/top/place.mk,$(KEY_top-floorplan))
 KEY_top-scan := $(call content_hash,flow/scan.tcl,$(KEY_top-place))
-KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/pre_cts.tcl flow/top/trunk.tcl flow/post_cts.tcl,$(CTS_DONT_USE) $(KEY_top-scan))
+KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/pre_cts.tcl flow/top/trunk.tcl flow/post_cts.tcl flow/port_clock.tcl,$(CTS_DONT_USE) $(KEY_top-scan) $(KEY_lane-views))
 KEY_top-grt := $(KEY_top-cts)
 KEY_top-route := $(KEY_top-cts)
-KEY_top-final := $(KEY_top-route)
+KEY_top-eco := $(call content_hash,flow/eco.tcl,$(KEY_top-route))
+KEY_top-final := $(KEY_top-eco)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-abstract top-synth top-floorplan top-place \
         lane-scan lane-cts lane-grt lane-route lane-final lane-views \
-        top-scan top-cts top-grt top-route top-final \
+        top-scan top-cts top-grt top-route top-eco top-final \
         lane-check top-check flow-keys FORCE
 lane-synth: $(FLOW_BUILD)/lane-synth.done
 lane-floorplan: $(FLOW_BUILD)/lane-floorplan.done
@@ -96,6 +106,7 @@ top-scan: $(FLOW_BUILD)/top-scan.done
 top-cts: $(FLOW_BUILD)/top-cts.done
 top-grt: $(FLOW_BUILD)/top-grt.done
 top-route: $(FLOW_BUILD)/top-route.done
+top-eco: $(FLOW_BUILD)/top-eco.done
 top-final: $(FLOW_BUILD)/top-final.done
 
 # Show the stage keys
@@ -193,27 +204,31 @@ $(FLOW_BUILD)/top-synth.done: $(FLOW_BUILD)/top-synth.key $(FLOW_BUILD)/lane-abs
 	$(ORFS_TOP) $(SYNTH_CELLS) synth LANE_VIEWS=$(LANE_PLACE_VIEWS)
 	@cp $< $@
 
-$(FLOW_BUILD)/top-floorplan.done: $(FLOW_BUILD)/top-floorplan.key $(FLOW_BUILD)/top-synth.done $(FLOW_BUILD)/lane-views.done
+# The top is placed on the placed lane's views. Its abstract is the same as
+# the routed lane's, because the lane's power grid already occupies every
+# layer at placement, and the clock tree stage checks that.
+$(FLOW_BUILD)/top-floorplan.done: $(FLOW_BUILD)/top-floorplan.key $(FLOW_BUILD)/top-synth.done
 	@echo "flow: top floorplan from $(TOP_RESULTS)/1_synth.odb"
-	$(ORFS_TOP) $(FLOW_CELLS) do-floorplan LANE_VIEWS=$(LANE_RESULTS)
+	$(ORFS_TOP) $(FLOW_CELLS) do-floorplan LANE_VIEWS=$(LANE_PLACE_VIEWS)
 	@cp $< $@
 
 $(FLOW_BUILD)/top-place.done: $(FLOW_BUILD)/top-place.key $(FLOW_BUILD)/top-floorplan.done
 	@echo "flow: top placement from $(TOP_RESULTS)/2_floorplan.odb"
-	$(ORFS_TOP) $(FLOW_CELLS) do-place LANE_VIEWS=$(LANE_RESULTS)
+	$(ORFS_TOP) $(FLOW_CELLS) do-place LANE_VIEWS=$(LANE_PLACE_VIEWS)
 	@cp $< $@
 
 # Scan chains of the top's own flops, one for each clock domain
 $(FLOW_BUILD)/top-scan.done: $(FLOW_BUILD)/top-scan.key $(FLOW_BUILD)/top-place.done
 	@echo "flow: top scan chains on $(TOP_RESULTS)/3_5_place_dp.odb"
 	cp $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/3_place.odb
-	$(ORFS_TOP) $(FLOW_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/scan.tcl RUN_LOG_NAME_STEM=3_7_scan LANE_VIEWS=$(LANE_RESULTS)
+	$(ORFS_TOP) $(FLOW_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/scan.tcl RUN_LOG_NAME_STEM=3_7_scan LANE_VIEWS=$(LANE_PLACE_VIEWS)
 	cp $(TOP_RESULTS)/3_scan.odb $(TOP_RESULTS)/3_place.odb
 	@cp $< $@
 
 # Clock tree, routing and finishing
-$(FLOW_BUILD)/top-cts.done: $(FLOW_BUILD)/top-cts.key $(FLOW_BUILD)/top-scan.done
+$(FLOW_BUILD)/top-cts.done: $(FLOW_BUILD)/top-cts.key $(FLOW_BUILD)/top-scan.done $(FLOW_BUILD)/lane-views.done
 	@echo "flow: top clock tree from $(TOP_RESULTS)/3_place.odb"
+	cmp $(LANE_PLACE_VIEWS)/ltm_lane.lef $(LANE_RESULTS)/ltm_lane.lef
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) clean_cts
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-cts
 	@cp $< $@
@@ -225,21 +240,28 @@ $(FLOW_BUILD)/top-grt.done: $(FLOW_BUILD)/top-grt.key $(FLOW_BUILD)/top-cts.done
 
 $(FLOW_BUILD)/top-route.done: $(FLOW_BUILD)/top-route.key $(FLOW_BUILD)/top-grt.done
 	@echo "flow: top detailed route from $(TOP_RESULTS)/5_1_grt.odb"
-	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-5_2_route
+	$(call keep_route,$(FLOW_BUILD)/top,ltm_top)
 	@cp $< $@
 
-$(FLOW_BUILD)/top-final.done: $(FLOW_BUILD)/top-final.key $(FLOW_BUILD)/top-route.done
+$(FLOW_BUILD)/top-eco.done: $(FLOW_BUILD)/top-eco.key $(FLOW_BUILD)/top-route.done
+	@echo "flow: top ECO on $(TOP_RESULTS)/5_2_route_drt.odb"
+	$(ORFS_TOP_ROUTE) $(CTS_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-5_3_fillcell do-5_route do-5_route.sdc
+	@cp $< $@
+
+$(FLOW_BUILD)/top-final.done: $(FLOW_BUILD)/top-final.key $(FLOW_BUILD)/top-eco.done
 	@echo "flow: top final report and GDS from $(TOP_RESULTS)/5_route.odb"
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-finish
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-gds
 	@cp $< $@
 
 # Floorplan and scan target checks of the placed levels
-lane-check: lane-place
+lane-check: lane-scan
 	CHECK_LEVEL=lane CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_SETTINGS=flow/lane/floorplan.mk \
 	  openroad -threads 1 -no_init -exit tests/check_floorplan.tcl
 
-top-check: top-place
+top-check: top-scan
 	CHECK_LEVEL=top CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_SETTINGS=flow/top/floorplan.mk \
 	  openroad -threads 1 -no_init -exit tests/check_floorplan.tcl
 

@@ -22,7 +22,33 @@ proc port_side_net {block port} {
       return [[$buffer findITerm Y] getNet]
     }
   }
-  return $net
+
+  # Give an unbuffered port a buffer of its own
+  # The flow buffers the ports before this stage, and skips an input that
+  # the RTL leaves unread, such as a scan input that only this stage joins.
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_port_buffer]
+  place_at_port $block $buffer $port
+  set inner [odb::dbNet_create $block ${name}_buffered]
+  foreach load $loads {
+    $load disconnect
+    $load connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  puts "scan: port [$port getName] buffered by [$buffer getName]"
+  return $inner
+}
+
+# Place a cell at a port's pin, inside the core
+proc place_at_port {block inst port} {
+  set master [$inst getMaster]
+  set pin_box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
 }
 
 # Find the scan ports
@@ -281,12 +307,7 @@ foreach ports $chain_ports chain $chains {
     }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out${index}_buffer"]
-  set pin_box [$out_port getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
+  place_at_port $block $buffer $out_port
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect [$out_port getNet]
 

@@ -30,6 +30,12 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export LTM_SCAN_EN_FREE = 1
 
+# Electrical margin
+# Repair keeps slews 15% under the library limit of 0.32 ns, because the first
+# routed lane read up to 0.338 ns at FF on 23 pins that placement had left
+# just under the limit.
+export SLEW_MARGIN = 15
+
 # Floorplan
 include $(LTM_ROOT)/flow/lane/floorplan.mk
 

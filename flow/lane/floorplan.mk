@@ -13,6 +13,9 @@ export CORE_AREA = 0.432 0.54 $(shell awk 'BEGIN { print $(LANE_WIDTH) - 0.432 }
 # The port strip along the spine edge takes the rest.
 export LANE_GRID_CHANNEL = 48.0
 export LANE_PIXEL_CHANNEL = 28.8
+# Stacked SRAMs stand 2.16 um apart (eight rows, 45 M4 tracks): abutted, the
+# detailed router left a spacing marker at the lowest pin of each upper macro.
+export LANE_STACK_GAP = 2.16
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export FOOTPRINT_TCL = $(LTM_ROOT)/flow/lane/pins.tcl

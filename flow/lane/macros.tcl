@@ -62,15 +62,28 @@ set residue [expr {($m4_first - $pin_centre) % $m4_step}]
 set top_dbu [$core yMax]
 set stack_top [ord::dbu_to_microns [expr {$top_dbu - (($top_dbu - $residue) % $m4_step)}]]
 set m4_pitch [ord::dbu_to_microns $m4_step]
+set gap_tracks [expr {$::env(LANE_STACK_GAP) / $m4_pitch}]
+if {abs($gap_tracks - round($gap_tracks)) > 1e-6} {
+  error "lane macros: the stack gap of $::env(LANE_STACK_GAP) um is not a whole number of M4 pitches"
+}
 puts [format "lane macros: stacks start at %.3f um, M4 pitch %.3f um" $stack_top $m4_pitch]
 
 # Stack one column from the top edge down
 # Every macro faces its pins to the channel. The narrow splat banks keep their
 # backs in line with the column's back, so they stand back from the channel.
+# Stacked macros stand a gap apart, because the lowest pin of a macro lies
+# too close to the edge of the macro below it for the M4 spacing rule. The
+# gap is a whole number of rows and M4 tracks, so the stacks stay on the
+# tracks.
 proc stack_column {insts y_top x_west column_width pins_east} {
   set y $y_top
+  set first 1
   foreach inst $insts {
     set width [master_width $inst]
+    if {!$first} {
+      set y [expr {$y - $::env(LANE_STACK_GAP)}]
+    }
+    set first 0
     set y [expr {$y - [master_height $inst]}]
     if {$pins_east} {
       set x $x_west

@@ -1,0 +1,82 @@
+# Routed-database ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Time the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
+set ::clock_tree_built 1
+set flow_dir [pwd]
+cd $::env(LTM_ROOT)
+source $::env(LTM_SDC)
+cd $flow_dir
+set_propagated_clock [all_clocks]
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Count the router's markers
+set report [open $::env(REPORTS_DIR)/5_route_drc_drt.rpt]
+set markers [regexp -all -line {^\s*srcs:} [read $report]]
+close $report
+puts "eco: $markers markers left by the detailed router"
+
+# Repair setup and hold on the extracted wires
+# Only new and resized cells move when they are legalized.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $changed cells added or resized"
+puts "eco: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+# Route every signal net again
+# The detailed router left hundreds of thousands of markers when it met the
+# old wires of the untouched nets, so only the global route's guides are kept.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr nets
+  }
+}
+puts "eco: $nets nets routed again"
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+# Save the repaired database
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "eco: wrote $::env(RESULTS_DIR)/5_2_route.odb"
