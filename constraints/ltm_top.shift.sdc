@@ -23,13 +23,16 @@ set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 4000 $outputs
 set_output_delay {*}$core -min 0 $outputs
-set_input_delay {*}$core 0 $resets
+set_input_delay -clock core_clk 0 $resets
 
 # Bound the asynchronous resets
-# rst_n and reg_rst_n have no timing relation to clk and reach only the first
-# stage of their synchronizers, so only their wire and buffer delay is bounded,
-# to one functional core period.
-set_max_delay 943 -ignore_clock_latency -from $resets
+# rst_n and reg_rst_n have no timing relation to clk. Their wire and buffer
+# delay to the first stage of their synchronizers is bounded to one functional
+# core period. They also close the ready and valid outputs of their own ports
+# through one gate, which the tester samples at the shift period, so that path
+# is bounded to the shift period.
+set_max_delay 943 -ignore_clock_latency -from $resets -to [all_registers]
+set_max_delay 10000 -ignore_clock_latency -from $resets -to [all_outputs]
 
 # Drop the reset hold checks
 # An asynchronous reset edge has no hold relation to clk. A synchronizer stage

@@ -226,9 +226,13 @@ $(FLOW_BUILD)/top-scan.done: $(FLOW_BUILD)/top-scan.key $(FLOW_BUILD)/top-place.
 	@cp $< $@
 
 # Clock tree, routing and finishing
+# The routed lane's abstract adds the obstructions of the threshold implants
+# that repair brought in, which the top's router does not read.
+SHELL = /bin/bash
+LEF_WITHOUT_IMPLANTS = awk '/LAYER [A-Z]*VT[NP] ;/ { skip = 1; next } /LAYER|END/ { skip = 0 } !(skip && /RECT/)'
 $(FLOW_BUILD)/top-cts.done: $(FLOW_BUILD)/top-cts.key $(FLOW_BUILD)/top-scan.done $(FLOW_BUILD)/lane-views.done
 	@echo "flow: top clock tree from $(TOP_RESULTS)/3_place.odb"
-	cmp $(LANE_PLACE_VIEWS)/ltm_lane.lef $(LANE_RESULTS)/ltm_lane.lef
+	cmp <($(LEF_WITHOUT_IMPLANTS) $(LANE_PLACE_VIEWS)/ltm_lane.lef) <($(LEF_WITHOUT_IMPLANTS) $(LANE_RESULTS)/ltm_lane.lef)
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) clean_cts
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-cts
 	@cp $< $@

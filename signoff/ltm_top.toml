@@ -47,6 +47,32 @@ reason = "simulation model of a hard macro, whose X checks have no two-state rea
 module = "fakeregfile_128x64"
 reason = "simulation model of a hard macro, whose X checks have no two-state reading and whose logic is never synthesized"
 
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkrst.u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "the core reset port is released through a two-stage synchronizer on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_clkrst.u_reg_reset_sync.stage"]
+modes = ["func"]
+reason = "the register reset port is released through a two-stage synchronizer on the core clock"
+
+# Register bus bits that carry nothing
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp", "s_axil_rdata[12]", "s_axil_rdata[13]", "s_axil_rdata[15]", "s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[19]", "s_axil_rdata[21]", "s_axil_rdata[23]", "s_axil_rdata[24]", "s_axil_rdata[25]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "a write answers OKAY or SLVERR and a read always OKAY, and no register is wider than 12 bits, so read data above bit 11 comes only from the identification word, whose zero bits these are"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are 32-bit words at word addresses and hold at most 12 bits, so the byte offset, write data above bit 11 and the upper two byte strobes are not read"
+
 # Hardened lane partition, from the lane's own flow
 [[macro]]
 name = "ltm_lane"

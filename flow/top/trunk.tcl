@@ -23,12 +23,14 @@ for {set step $steps} {$step > 0} {incr step -1} {
 # A chain at the foot delays the root of the top's tree, so that the spine
 # stations reach the lanes' internal clock arrival. The chain's cell is not
 # one of the tree's buffers, or the tree builder would skip the net.
-# The register-clock divider stays on the port, so that the register clock's
-# own tree does not start behind the pad chain.
+# The register-clock divider and the multiplexer's scan-clock input stay on
+# the port, so that the register clock's own tree does not start behind the
+# pad chain in either mode. Behind it, the register block sat 500 ps after
+# the core flops in shift mode.
 set others {}
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   set name [get_full_name $pin]
-  if {[string match lane_trunk_* $name] || [string match u_clkrst.divider* $name]} continue
+  if {[string match lane_trunk_* $name] || [string match u_clkrst.divider* $name] || [string match u_clkrst.u_reg_clock_mux* $name]} continue
   lappend others $pin
 }
 puts "trunk: [llength $others] top sinks on the clock port"
