@@ -26,12 +26,10 @@ set_output_delay {*}$core -min 0 $outputs
 set_input_delay -clock core_clk 0 $resets
 
 # Bound the asynchronous resets
-# rst_n and reg_rst_n have no timing relation to clk. Their wire and buffer
-# delay to the first stage of their synchronizers is bounded to one functional
-# core period. They also close the ready and valid outputs of their own ports
-# through one gate, which the tester samples at the shift period, so that path
-# is bounded to the shift period.
-set_max_delay 943 -ignore_clock_latency -from $resets -to [all_registers]
+# rst_n and reg_rst_n have no timing relation to clk. With scan_en high they
+# reach no register, only the ready and valid outputs of their own ports,
+# which they close through one gate. The tester samples those at the shift
+# period, so the path is bounded to it.
 set_max_delay 10000 -ignore_clock_latency -from $resets -to [all_outputs]
 
 # Drop the reset hold checks

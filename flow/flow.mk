@@ -75,10 +75,10 @@ KEY_lane-route := $(call content_hash,,$(LANE_ROUTE_ITERATIONS) $(KEY_lane-cts))
 KEY_lane-final := $(KEY_lane-route)
 KEY_lane-views := $(call content_hash,flow/abstract.tcl,$(KEY_lane-final))
 KEY_top-synth := $(call content_hash,$(TOP_RTL) $(TOP_SDC) flow/top/config.mk flow/top/sources.mk,$(SYNTH_DONT_USE) $(KEY_lane-abstract))
-KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth))
+KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth) $(KEY_lane-views))
 KEY_top-place := $(call content_hash,flow/top/place.mk,$(KEY_top-floorplan))
 KEY_top-scan := $(call content_hash,flow/scan.tcl,$(KEY_top-place))
-KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/pre_cts.tcl flow/top/trunk.tcl flow/post_cts.tcl flow/port_clock.tcl,$(CTS_DONT_USE) $(KEY_top-scan) $(KEY_lane-views))
+KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/pre_cts.tcl flow/top/trunk.tcl flow/post_cts.tcl flow/port_clock.tcl,$(CTS_DONT_USE) $(KEY_top-scan))
 KEY_top-grt := $(KEY_top-cts)
 KEY_top-route := $(KEY_top-cts)
 KEY_top-eco := $(call content_hash,flow/eco.tcl,$(KEY_top-route))
@@ -204,35 +204,30 @@ $(FLOW_BUILD)/top-synth.done: $(FLOW_BUILD)/top-synth.key $(FLOW_BUILD)/lane-abs
 	$(ORFS_TOP) $(SYNTH_CELLS) synth LANE_VIEWS=$(LANE_PLACE_VIEWS)
 	@cp $< $@
 
-# The top is placed on the placed lane's views. Its abstract is the same as
-# the routed lane's, because the lane's power grid already occupies every
-# layer at placement, and the clock tree stage checks that.
-$(FLOW_BUILD)/top-floorplan.done: $(FLOW_BUILD)/top-floorplan.key $(FLOW_BUILD)/top-synth.done
+# The top is floorplanned on the routed lane's abstract. The placed lane's
+# lacks the obstructions of the SLVT implants that repair brings in, and
+# sign-off compares the abstract with the one in the layout.
+$(FLOW_BUILD)/top-floorplan.done: $(FLOW_BUILD)/top-floorplan.key $(FLOW_BUILD)/top-synth.done $(FLOW_BUILD)/lane-views.done
 	@echo "flow: top floorplan from $(TOP_RESULTS)/1_synth.odb"
-	$(ORFS_TOP) $(FLOW_CELLS) do-floorplan LANE_VIEWS=$(LANE_PLACE_VIEWS)
+	$(ORFS_TOP) $(FLOW_CELLS) do-floorplan LANE_VIEWS=$(LANE_RESULTS)
 	@cp $< $@
 
 $(FLOW_BUILD)/top-place.done: $(FLOW_BUILD)/top-place.key $(FLOW_BUILD)/top-floorplan.done
 	@echo "flow: top placement from $(TOP_RESULTS)/2_floorplan.odb"
-	$(ORFS_TOP) $(FLOW_CELLS) do-place LANE_VIEWS=$(LANE_PLACE_VIEWS)
+	$(ORFS_TOP) $(FLOW_CELLS) do-place LANE_VIEWS=$(LANE_RESULTS)
 	@cp $< $@
 
 # Scan chains of the top's own flops, one for each clock domain
 $(FLOW_BUILD)/top-scan.done: $(FLOW_BUILD)/top-scan.key $(FLOW_BUILD)/top-place.done
 	@echo "flow: top scan chains on $(TOP_RESULTS)/3_5_place_dp.odb"
 	cp $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/3_place.odb
-	$(ORFS_TOP) $(FLOW_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/scan.tcl RUN_LOG_NAME_STEM=3_7_scan LANE_VIEWS=$(LANE_PLACE_VIEWS)
+	$(ORFS_TOP) $(FLOW_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/scan.tcl RUN_LOG_NAME_STEM=3_7_scan LANE_VIEWS=$(LANE_RESULTS)
 	cp $(TOP_RESULTS)/3_scan.odb $(TOP_RESULTS)/3_place.odb
 	@cp $< $@
 
 # Clock tree, routing and finishing
-# The routed lane's abstract adds the obstructions of the threshold implants
-# that repair brought in, which the top's router does not read.
-SHELL = /bin/bash
-LEF_WITHOUT_IMPLANTS = awk '/LAYER [A-Z]*VT[NP] ;/ { skip = 1; next } /LAYER|END/ { skip = 0 } !(skip && /RECT/)'
-$(FLOW_BUILD)/top-cts.done: $(FLOW_BUILD)/top-cts.key $(FLOW_BUILD)/top-scan.done $(FLOW_BUILD)/lane-views.done
+$(FLOW_BUILD)/top-cts.done: $(FLOW_BUILD)/top-cts.key $(FLOW_BUILD)/top-scan.done
 	@echo "flow: top clock tree from $(TOP_RESULTS)/3_place.odb"
-	cmp <($(LEF_WITHOUT_IMPLANTS) $(LANE_PLACE_VIEWS)/ltm_lane.lef) <($(LEF_WITHOUT_IMPLANTS) $(LANE_RESULTS)/ltm_lane.lef)
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) clean_cts
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-cts
 	@cp $< $@

@@ -1,6 +1,10 @@
 Lane clock tree and routing
 ===========================
 
+This record covers two passes: lane-route-1, from the RTL just before the
+freeze, and lane-route-2, from the frozen RTL with the fixes that the first
+pass called for. lane-route-1 comes first.
+
 The first full pass of the lane (lane-route-1) starts from the placement of
 commit ``ef8314b`` (pixel-path registers and clock gates, 74,646 cells after
 synthesis) with the macro stacks aligned to the M4 tracks. The flow adds the
@@ -137,3 +141,106 @@ Its figures are in ``runs/signoff.csv``, which sign-off writes. The own post-lay
 checks of this database are in the verification plan: hold buffers 6.23%,
 SLVT 5.03%, channels within limits, utilization 56.29% against 54% within
 two points (failing), and the four scan chains shift correctly.
+
+Second pass on the frozen RTL
+-----------------------------
+
+lane-route-2 starts from the frozen RTL (72,106 cells after synthesis) with
+four changes that lane-route-1's reports asked for:
+
+* Stacked SRAMs stand 2.16 um apart (eight rows, 45 M4 tracks), so no pin
+  lies next to the macro below it.
+* The scan stage gives every scan input that the flow left unbuffered a
+  port buffer of its own (all four were unbuffered, since the RTL reads
+  none of them).
+* Repair keeps slews 15% under the library limit (``SLEW_MARGIN``).
+* After the tree, ``flow/port_clock.tcl`` moves each port register that
+  is clocked more than 15 ps after the mean arrival one level up the tree,
+  up to three times; it never crosses a clock gate.
+
+A first attempt timed the free scan enable with the port budget of 460 ps,
+and after the tree every clock gate's test pin missed setup by about 250
+ps (6,497 failing endpoints, worst ``u_slicer.u_left_gate.u_cell/SE``). The
+flow now times the free scan enable from the start of the cycle, as the top
+does, and the pass was started again from synthesis.
+
+The port registers after the tree, with placement parasitics at SS::
+
+    port clock: 483 port registers, mean arrival 461.1 ps, worst port register 66.7 ps from it
+    port clock: pass 1 moved 68 port registers up one level, ... worst port register 50.4 ps from it
+    port clock: pass 2 moved 25 port registers up one level, ... worst port register 29.2 ps from it
+    port clock: pass 3 moved 1 port registers up one level, ... worst port register 13.7 ps from it
+
+The detailed router's markers fell from 20,920 after its first iteration to
+2,638, 1,744, 31 and 5 after the fifth, all M3 spacing to VSS; none lies at
+an SRAM abutment, and there is no short.
+
+=================================  ===============  ===============
+figure                             lane-route-1     lane-route-2
+=================================  ===============  ===============
+setup WNS at placement             -141.0 ps        -18.5 ps
+scan flops                         9,664            10,807
+setup WNS after the tree, repaired -294.0 ps        -50.1 ps
+hold buffers after the tree        11,761           about 8,590
+global route overflow              0                0
+setup WNS at global route          -284.0 ps        -60.5 ps
+hold buffers at global route       608              492
+router markers                     21 (one short)   5 (no short)
+setup WNS, final report            -238.9 ps        -36.4 ps
+setup TNS, final report            -448.3 ns        -1.08 ns
+hold WNS, final report             -6.1 ps          -2.1 ps
+standard cells, final              100,648          93,503
+standard-cell area                 11,896 um2       11,665 um2
+utilization (cells and macros)     56.9%            56.2%
+wire length                        490,065 um       490,262 um
+detailed route, 8 threads          42 min (12)      54 min, 29 GB
+=================================  ===============  ===============
+
+The final figures are the flow's own (extracted parasitics, both corners
+loaded). The hold-buffer count after the tree is read from the repair's
+progress table, whose buffer column wraps in the log.
+
+The first attempt to finish this pass ran the flow under ``make -j2``. The
+fill step then started beside the detailed router and read lane-route-1's
+routed database, so the first final database and views were of the old
+layout. They were thrown away, fill, final report and views were run again
+from the new routed database, and the flow now starts the steps of a stage
+with ``-j1``.
+
+Sign-off of lane-route-2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole sign-off run with ``--record`` (``signoff run signoff/ltm_lane.toml
+-j 4 --record``) ended::
+
+    SIGNOFF OPEN ltm_lane (not signed off): 23 passed; open: routing, slack,
+    clocks, electrical
+
+rtl, lvs and structure, which failed on lane-route-1, now pass.
+
+=============  =======  ===================================================
+group          result   figure or cause
+=============  =======  ===================================================
+slack          OPEN     setup -36.4 ps at SS (50 of 23,406 endpoints, an
+                        SRAM read of ``u_splat`` into
+                        ``u_finisher.row_blur1``); hold -2.1 ps at SS and
+                        -1.3 ps at FF in func, -24.1 ps in shift
+clocks         OPEN     port registers up to 76.7 ps from the mean at SS
+                        (106 of 491 over 47 ps); 31 clock pins up to 162 ps
+                        of slew at TT against 60 ps
+electrical     OPEN     slews up to 0.342 ns at FF on 43 pins, behind
+                        placement buffers such as a BUFx10 with 81 loads
+routing        OPEN     five M3 spacing markers to VSS
+power          PASS     155.8 mW
+=============  =======  ===================================================
+
+The clock figures show that ``flow/port_clock.tcl`` does not do what its
+placement-parasitic estimate promised. Registers moved two or three levels
+up hang on long upper nets without a buffer of their own, and after routing
+they are slower, not faster, with slews that break the clock limit. One
+level with a buffer for each moved group is the next thing to try.
+
+The project's own checks on this database all pass: hold buffers 6.95% of
+the logic cell area (13,673 cells), SLVT 2.50% of the cells, utilization
+55.68% of the outline, and every channel within its width. The scan shift
+simulation passes on the four chains of the scan stage's netlist.

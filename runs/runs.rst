@@ -29,6 +29,12 @@ lane-route-1           routed        -238.9    -448.3       -6.1    0         21
 top-foot-0             global route  -1,442.5  not read     n/a     11,668    n/a    foot 11.88 um
 top-foot-1             global route  -234.8    -1.14        n/a     0         n/a    foot 23.76 um
 top-route-1            placement     -60.3     -0.09        n/a     n/a       n/a    15,995 cells synth
+lane-route-2           placement     -18.5     -0.11        n/a     n/a       n/a    72,106 cells synth
+lane-route-2           global route  -60.5     -2.07        n/a     0         n/a    20,975 um2
+lane-route-2           routed        -36.4     -1.08        -2.1    0         5      56.2% util.
+top-route-2            placement     +65.1     0            n/a     n/a       n/a    scratch, first views
+top-route-2            global route  +7.0      0            -41.0   0         n/a    scratch, first views
+top-route-2            routed, ECO   n/a       n/a          n/a     0         0      scratch, first views
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:

@@ -74,7 +74,58 @@ the worst hold miss was still 509 ps, and repair stopped again::
     [INFO RSZ-0032] Inserted 4054 hold buffers.
     [ERROR RSZ-0060] Max buffer count reached.
 
-The next step is to read the paths of that run one by one, place the
-divider and the register clock's root early enough for the 714 ps target,
-and bound the scan links into the register block. The trials used an earlier placement of the lane's
-views and were run in a scratch work area; they are not in the build.
+The trials used an earlier placement of the lane's views and were run in a
+scratch work area; they are not in the build.
+
+Register clock and clock port
+-----------------------------
+
+Read path by path, the misses of that run had four causes:
+
+* The clock port drove the lane trunk, the pad chain and the divider over
+  26 fF with the input's driving cell, so the divider saw 214 ps of slew
+  at SS and its clock-to-output took 100 ps.
+* The register block hung from the multiplexer with no padding, at 237 ps,
+  while the core flops sat at 670 ps. Every register-to-core path (the
+  committed configuration into ``u_cfg_bcast``) missed hold by up to 340 ps.
+* The divider's output is the register clock's source, so repair leaves its
+  net alone, and the scan link from the divider to ``u_stripe`` could not be
+  padded (-496 ps).
+* ``scan_mode`` is held by case analysis, so the flow's port buffering
+  skipped it, and it reached the multiplexer and the lanes with 542 ps of
+  slew.
+
+The trunk script now puts one BUFx12f at the clock port, keeps the divider
+on it, pads the register clock behind the multiplexer with 27 BUFx6f and
+builds the tree from the pad's output (``reg_clock_root``); the top's
+pre-tree hook buffers ``scan_mode`` and moves the divider's data pin behind
+a buffer. The reset bound now counts from the reset port, and the scan
+outputs' functional setup check is dropped (both in the functional
+constraints, with their reasons). On the frozen netlist (top-route-2,
+scratch, on the views of lane-route-1), placed at +65 ps:
+
+==============================  =============  =============
+figure                          top-route-1    top-route-2
+==============================  =============  =============
+core flops, mean at SS          643 to 650 ps  552 ps
+register block, mean at SS      921 ps         684 ps
+lane clock pins at SS           235 to 240 ps  205 to 209 ps
+hold buffers after the tree     4,054 (stop)   1,267
+worst hold after the tree       -509 ps        -47.9 ps
+worst setup after the tree      n/a            +11.6 ps
+global route overflow           n/a            0
+setup at global route           n/a            +7.0 ps
+hold at global route            n/a            -41 ps, one scan input
+==============================  =============  =============
+
+Timing repair after the tree ended with::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 1267 hold buffers.
+    worst slack max 11.6
+    worst slack min -47.9
+
+A session with both corners loaded still gives the register clock the slow
+corner's delay from the port through the divider and the multiplexer at the
+fast corner too, about 70 ps, so hold repair pads the core-to-register
+paths by that much more than sign-off asks.
