@@ -23,14 +23,15 @@ set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 4000 $outputs
 set_output_delay {*}$core -min 0 $outputs
-set_input_delay -clock core_clk 0 $resets
+set_input_delay {*}$core -max 4000 $resets
+set_input_delay {*}$core -min 0 $resets
 
 # Bound the asynchronous resets
 # rst_n and reg_rst_n have no timing relation to clk. With scan_en high they
 # reach no register, only the ready and valid outputs of their own ports,
-# which they close through one gate. The tester samples those at the shift
-# period, so the path is bounded to it.
-set_max_delay 10000 -ignore_clock_latency -from $resets -to [all_outputs]
+# which they close through one gate. The tester drives and samples those at
+# the shift period, so the paths are bounded to it.
+set_max_delay 10000 -ignore_clock_latency -from $resets
 
 # Drop the reset hold checks
 # An asynchronous reset edge has no hold relation to clk. A synchronizer stage

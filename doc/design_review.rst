@@ -104,26 +104,28 @@ test or run that covers it. A row whose test has not yet landed says so.
      - floorplan check on the placed top: spine 11.988 um and centre
        channel 11.88 um pass (top-foot-1); the foot strip is 23.76 um,
        because at 11.88 um its global route overflowed by 11,668
-       (runs record of the top foot strip). The own channel check of the
-       routed top has not run, because the top is not routed
+       (runs record of the top foot strip). The own channel check passes
+       on the routed top (top-route-4) and lane (lane-route-2)
    * - R12
      - A macro clock offset set at the slow corner shrinks at the fast one
        and leaves about 2,000 SRAM inputs per lane short of hold.
      - medium
      - Offsets set for the fast corner; HB1xp67 freed for hold.
-     - lane-route-1: hold repair after the lane's tree inserted 11,761
-       hold buffers at the built tree and 608 more at global routing; the
-       own hold-buffer area check of the routed lane has not run yet
+     - lane-route-2: about 8,590 hold buffers after the tree and 492 at
+       global routing; the own hold-buffer area check passes at 6.95% of
+       the lane's logic cell area (7.37% at the top, top-route-4). Routed
+       hold at FF misses by 1.3 ps in the lane alone
    * - R13
      - The later register-clock insertion makes every core-to-register path
        hold-critical, and lane clocks run late against padded stations.
      - medium
      - Few core-to-register bits, launched by phase-enabled flops; stations
        into lanes clocked late, from lanes early.
-     - not run: the top's clock tree did not close (runs record of the top
-       clock tree). The stock tree clocked the lane pins 340 ps after the
-       spine stations and left hold misses of 634 ps at the lane inputs,
-       which is this finding's failing case
+     - flat timing at FF with extracted parasitics (top-route-4 with
+       lane-route-2): hold misses of up to 4.2 ps on 40 paths from the
+       top's exchange stations into the lanes, so the finding stands open.
+       The top's own sign-off meets hold in both modes. The register
+       clock sits at 699 ps against the core flops' 502 ps at SS
    * - S1
      - The AXI4-Lite inputs are launched by the master's core-clock flops
        at the core insertion delay but captured at the later register-clock

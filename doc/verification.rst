@@ -524,8 +524,53 @@ channels                    8 of 8 within their limits      PASS
 scan shift (3_scan.v)       4 chains of 2,416 flops         PASS
 ==========================  ==============================  =======
 
-Flat timing and the clock insertion and skew check need the top's final
-netlist and parasitics, which do not exist, so they have not run on a
-routed design. The scan shift simulation runs on the netlist that the scan
-stage writes, before the clock tree; the top's chains have not been
-simulated on the full-pass netlists.
+On the frozen RTL (lane-route-2 and top-route-4, sign-off's final databases
+and parasitics) they gave:
+
+==========================  ===================================  =======
+check                       lane-route-2 and top-route-4         result
+==========================  ===================================  =======
+hold-buffer area, lane      13,673 buffers, 799.3 of 11,499.9    PASS
+                            um2, 6.95%
+hold-buffer area, top       3,246 buffers, 189.9 of 2,577.9      PASS
+                            um2, 7.37%
+SLVT share                  lane 2.50%, top 0.25%                PASS
+utilization, lane           55.68% of the outline                PASS
+channels                    lane 9, top 8 within their limits    PASS
+scan shift (3_scan.v)       lane 4 chains, top 18 chains         PASS
+flat timing                 see below                            FAIL
+clock insertion and skew    see below                            FAIL
+==========================  ===================================  =======
+
+Flat timing, both levels' final netlists with each lane's SPEF by instance:
+
+=====  ======  ===========  ==========  =================================
+mode   corner  setup WNS    hold WNS    worst hold
+=====  ======  ===========  ==========  =================================
+func   SS      -94.4 ps     -2.1 ps     4 endpoints
+func   FF      +50.5 ps     -4.2 ps     ``u_xchg`` into the lanes'
+                                        exchange receivers, 40 endpoints
+shift  SS      +1,168 ps    -2.1 ps
+shift  FF      +1,494 ps    -4.2 ps
+=====  ======  ===========  ==========  =================================
+
+The setup misses at SS are all on input ports (``scan_in``,
+``m_axis_tready``), whose budget counts from a mean arrival that includes the
+lanes' registers in the flat session. The hold misses are real and of the
+size that the review finding on flat hold at FF expected.
+
+Clock insertion at SS (mean and range of the rising arrival):
+
+===========  =====================  ==================  =========
+clock        top flops              lanes               skew
+===========  =====================  ==================  =========
+``core_clk`` 502 ps (47 to 534)     597 to 605 ps mean  657 ps
+                                    (514 to 704)
+``reg_clk``  699 ps (693 to 708)    none                14 ps
+===========  =====================  ==================  =========
+
+The register clock passes at SS and FF. The core clock fails: the divider
+is clocked at the port (47 ps) so that the register clock starts early, the
+lanes' own trees spread 190 ps, and the top's flops sit about 100 ps before
+the lanes' mean. The scan shift simulation ran on the netlists that the
+scan stage writes, before the clock tree, not on the routed netlists.

@@ -129,3 +129,48 @@ A session with both corners loaded still gives the register clock the slow
 corner's delay from the port through the divider and the multiplexer at the
 fast corner too, about 70 ps, so hold repair pads the core-to-register
 paths by that much more than sign-off asks.
+
+Routed top
+----------
+
+The top was then built in the flow from the frozen netlist on the views of
+lane-route-2. Placement reached +129.7 ps at SS. Two runs reached GDS:
+
+=================================  ===============  ===============
+figure                             top-route-3      top-route-4
+=================================  ===============  ===============
+setup WNS after the tree           -110.5 ps        -52.5 ps
+hold WNS after the tree            -30.1 ps         -27.0 ps
+hold buffers after the tree        1,563            2,460
+global route overflow              0                0
+setup WNS at global route          -17.0 ps         not read
+hold buffers at global route       362              80
+ECO, extracted, before repair      -32.7 / -12.7    -11.5 / -26.6
+ECO, after repair (setup / hold)   -32.7 / -4.7     -11.5 / -7.4
+hold buffers of the ECO            76               208
+router markers after the ECO       0                0
+setup WNS, final report            -31.6 ps         -12.3 ps
+hold WNS, final report             -5.9 ps          -2.9 ps
+standard cells, final              22,511           23,473
+standard-cell area                 2,655 um2        2,711 um2
+=================================  ===============  ===============
+
+The ECO stage (``flow/eco.tcl``) extracts the routed wires, repairs setup
+and hold on them, legalizes only the new and resized cells and routes every
+signal net again from the global guides. A first version kept the wires of
+the untouched nets and rerouted only the changed ones; on top-route-2 the
+detailed router then reported 647,864 markers in its first iteration and
+crashed (``checkConnectivity break``). Routing everything again took 12 to
+15 minutes at the top and ended without markers.
+
+A whole sign-off run of top-route-3 found the multiplexer's scan-clock input
+behind the core pad chain, which put the register block 500 ps after the
+core flops in shift mode (49 hold misses, worst -239 ps from
+``s_axil_arvalid`` to ``u_regs.ar_held``), and the shift mode's reset bound
+to the outputs against its 4 ns output budget (-3.96 ns). top-route-4 keeps
+that input on the clock port. The same run found the placed lane's abstract
+in the top's layout, which lacks the SLVT implant obstructions of the
+routed lane's abstract; the flow now floorplans the top on the routed
+lane's abstract, which top-route-4 does not yet use.
+
+.. image:: ltm_top_route.png

@@ -11,15 +11,17 @@ between lanes and the spine's register stations. The target is ASAP7 at
 1.06 GHz (943 ps at SS), with the lane ``ltm_lane`` hardened once and placed
 four times in ``ltm_top``.
 
-![Routed lane (lane-route-1)](runs/ltm_lane_route.png)
+![Routed top (top-route-4)](runs/ltm_top_route.png)
 
 The design is not signed off. The RTL is frozen (runs record RTL freeze).
-The lane has been taken through scan insertion, its clock tree, routing and
-GDS (lane-route-1, from the RTL just before the freeze); its whole
-sign-off run ends SIGNOFF OPEN with 21 groups passed and rtl, routing, lvs,
-slack, clocks and electrical open. The top has been placed, but its clock
-tree does not close, so it has no routed database, no GDS and no sign-off
-run.
+Both levels are routed to GDS from the frozen RTL: the lane in lane-route-2
+and the top, with four copies of that lane, in top-route-4. The lane's
+whole sign-off run ends SIGNOFF OPEN (23 groups passed; routing, slack,
+clocks and electrical open). The top's whole sign-off run fails on items
+that are listed in `signoff/pending` with their figures (the lane abstract
+in its layout, slews on five pins, the synthesized netlist's gate-level runs
+from a random start) and on shift-mode constraint items that were mended
+after it and passed in a run of those groups alone.
 
 ## Targets and measured results
 
@@ -28,26 +30,27 @@ run.
 | throughput | at least 4.2 Gpixel/s | 4.2418 Gpixel/s | bench `test=workload` |
 | output against the model | bit-exact | 11 of 11 bench runs equal, both levels | bench |
 | coverage | 90% of lines and branches | top 99.9% / 100%, lane 99.9% / 100% | `--only coverage` at `5532895` |
-| mutants | 26 of 30, 14 of 20 in control | lane passes both; top 25 of 30, 16 of 20 | `--only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | lane passes both; top 26 of 30, 17 of 20 | `--only mutants` |
 | no unknown control output after reset | none | 0 cycles in three release orders | `tests/xcheck.sh` |
-| placement gate | WNS no worse than -47 ps | lane -28.8 ps (met), top -60.3 ps | lane-place-11, top-route-1 |
-| core clock, setup at SS, routed | slack not negative | lane -238.9 ps, 1,870 of 21,120 endpoints (earlier RTL) | lane-route-1, sign-off |
-| hold, routed | slack not negative | lane -1.1 ps at FF func, -19 ps in shift | lane-route-1, sign-off |
-| gate-level simulation | every run on both netlists | lane 22 of 22 | lane-route-1, sign-off |
-| routing and LVS | no marker, no short | lane 14 spacing markers and one short | lane-route-1, sign-off |
-| cells, lane | 26,000 planned, 52,000 ceiling | 72,106 after synthesis | lane-place-11 |
-| cells, top's own logic | 10,000 planned | 15,995 after synthesis | top-route-1 |
-| SRAM macros | 80 | 80 (20 a lane) | lane-place-11 |
-| lane utilization | 54% | 50.4% at placement before scan; 56.29% routed (own check fails) | lane-place-11, lane-route-1 |
-| lane outline | 1.5 times as tall as wide | 158.544 x 237.6 um (161.568 x 241.92 um at 54% after freeze) | runs record RTL freeze |
-| plain channels | at most 12 um | spine 11.988, centre channel 11.88 um; foot strip 23.76 um holds logic | floorplan check, top-foot-1 |
-| top global routing | no overflow | 0 with the 23.76 um foot strip (11,668 at 11.88 um) | top-foot-1, top-foot-0 |
-| lane global routing | no overflow | 0 | lane-route-1 |
-| scan chains | 4 a lane, 2 in the top | lane 4 x 2,416 flops; top 2,083 and 1,129 | lane-route-1, scan stage trial |
-| insertion delay, skew | 595 / 714 ps, 100 ps | not met at the top: lane pins 340 ps after the spine stations | runs record top clock tree |
-| hold buffers | under 10% of cell area | lane 6.23% (12,528 hold buffers) | lane-route-1, own check |
-| SLVT share | at most 25% | lane 5.03% | lane-route-1, own check |
-| static IR drop | 1.5% a level | lane 0.49% on VDD | lane-route-1, sign-off |
+| placement gate | WNS no worse than -47 ps | lane -18.5 ps, top +129.7 ps | lane-route-2, top-route-4 |
+| setup at SS, routed | slack not negative | lane -36.4 ps (50 of 23,406 endpoints); top met in both modes | sign-off of lane-route-2 and top-route-4 |
+| hold, routed | slack not negative | lane -2.1 ps at SS, -24.1 ps in shift; top met | sign-off |
+| flat timing of the assembly | slack not negative | setup met inside, -94.4 ps on input ports; hold -4.2 ps at FF | own check, top-route-4 |
+| gate-level simulation | every run on both netlists | lane 22 of 22; top 11 of 22 (synthesized netlist fails from a random start) | sign-off |
+| routing and LVS | no marker, no short | lane five M3 spacing markers, LVS passes; top clean | sign-off |
+| cells, lane | 26,000 planned, 52,000 ceiling | 72,106 after synthesis | lane-route-2 |
+| cells, top's own logic | 10,000 planned | 15,995 after synthesis | top-route-4 |
+| SRAM macros | 80 | 80 (20 a lane) | lane-route-2 |
+| lane utilization | 54% | 52.3% after scan, 55.68% routed (own check passes) | lane-route-2 |
+| lane outline | 1.5 times as tall as wide | 158.544 x 237.6 um | floorplan check |
+| plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check |
+| scan chains | 4 a lane, 2 in the top | lane 4 of 2,701 or 2,702 flops; top 2,094 and 1,131; all 18 shift | scan stage, `make scan-shift` |
+| insertion delay, skew | 595 / 714 ps, 100 ps | register clock 699 ps, skew 14 ps; core clock skew 657 ps (lanes 514 to 704, top flops 502, divider 47) | own check, top-route-4 |
+| port register skew (lane) | 5% of the period | 76.7 ps against 47 ps | sign-off of lane-route-2 |
+| hold buffers | under 10% of cell area | lane 6.95%, top 7.37% | own check |
+| SLVT share | at most 25% | lane 2.50%, top 0.25% | own check |
+| static IR drop | 1.5% a level | passes at both levels | sign-off |
+| power | none | lane 155.8 mW | sign-off of lane-route-2 |
 
 ## Layout
 
@@ -88,12 +91,12 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make lane-place`, `make top-place` | the flow through placement; each stage reruns only when its inputs' content changes |
 | `make lane-views` | the lane through scan, clock tree, routing, GDS and its three timing views |
-| `make top-final` | the top through scan, clock tree, routing and GDS (its clock tree does not close yet) |
+| `make top-final` | the top through scan, clock tree, routing, the routed-database ECO stage and GDS |
 | `make xcheck` | the four-state reset check |
 | `make scan-shift` | the scan shift simulation of both levels |
 | `make post-layout-checks` | flat timing, clock insertion and skew, hold-buffer area, SLVT share, utilization and channels, on what sign-off wrote for each level |
 
-CI took 41 minutes on 8 cores in its last local run, above the 20-minute
+CI took 41 minutes on 8 cores in its last local run (before the floorplan check moved behind the lane's scan stage), above the 20-minute
 aim: the lane's synthesis and placement and the top's mutant check take
 most of it.
 
@@ -101,25 +104,29 @@ most of it.
 
 Closed: the specification and interface, the review table, the reference
 model, the full RTL at 8 bins (frozen), the testbench with coverage above
-90% at both levels, the four-state check, the scan stage and its shift
-simulation, constraints for both modes, and placement of both levels. The
-lane meets the placement gate.
+90% at both levels and the mutant bars at both levels, the four-state check,
+the scan stage and its shift simulation, constraints for both modes,
+placement of both levels within the gate, the top's own clock trunk with
+padded core and register clocks, and routing and GDS of both levels.
 
 Open, each with its figure in `signoff/pending`:
 
-* The top's clock tree. The lanes' own trees add about 450 ps behind their
-  clock pins, and the stock tree builder clocks the lane pins after the
-  spine stations instead of before them; hold repair stops at the lane
-  inputs (634 ps short). The planned own trunk with padded stations is not
-  built, so the top has no routed database, no GDS and no sign-off run.
-* The routed lane comes from the RTL before the last timing changes; it
-  misses setup by 238.9 ps at SS, leaves 14 spacing markers and one short,
-  and its port registers spread 64 ps against 47. The frozen RTL is placed
-  within the gate but not routed.
-* The lane's cell count is nearly three times the plan and above the
-  52,000 ceiling; BINS stays 8, as the requirements fix.
-* The top misses the mutant bar by one mutant; the survivors are listed.
-* The lane outline for 54% utilization after freeze (161.568 by 241.92 um)
-  is not yet in the floorplan.
-* Whole sign-off runs, IR drop, and the post-layout checks on final
-  databases.
+* Lane timing: setup -36.4 ps at SS on 50 endpoints and hold misses of a
+  few ps (24 ps in shift). The lane has no routed-database ECO yet; the top
+  has one (`flow/eco.tcl`).
+* Lane clocks: port registers up to 76.7 ps from the mean arrival, and 31
+  clock pins with too much slew, left by the script that moves late port
+  registers up the tree.
+* Slews over 0.32 ns on 43 lane pins and five top pins, and five M3 spacing
+  markers in the lane.
+* The core clock's insertion window and skew across partitions: the lanes'
+  own trees spread 190 ps, and the top's flops sit about 100 ps before the
+  lanes' mean.
+* Flat timing: hold 4.2 ps short at FF from the top's exchange stations into
+  the lanes.
+* The top's layout carries the placed lane's abstract; the flow now
+  floorplans it on the routed one, which the next top run will use.
+* The synthesized top netlist's gate-level runs fail from a random initial
+  state at time 0.
+* The cell counts are far above the plan at both levels; BINS stays 8, as
+  the requirements fix.
