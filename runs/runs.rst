@@ -35,6 +35,10 @@ lane-route-2           routed        -36.4     -1.08        -2.1    0         5 
 top-route-2            placement     +65.1     0            n/a     n/a       n/a    scratch, first views
 top-route-2            global route  +7.0      0            -41.0   0         n/a    scratch, first views
 top-route-2            routed, ECO   n/a       n/a          n/a     0         0      scratch, first views
+top-route-3            routed, ECO   -31.6     -0.11        -5.9    0         0      22,511 cells
+top-route-4            placement     +129.7    0            n/a     n/a       n/a    15,995 cells synth
+top-route-4            routed, ECO   -12.3     -0.03        -2.9    0         0      23,473 cells
+top-route-4            sign-off      +19.4     0            +9.0    0         0      both modes, 3 corners
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:

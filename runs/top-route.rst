@@ -173,4 +173,25 @@ in the top's layout, which lacks the SLVT implant obstructions of the
 routed lane's abstract; the flow now floorplans the top on the routed
 lane's abstract, which top-route-4 does not yet use.
 
+Sign-off of top-route-4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run (``signoff run signoff/ltm_top.toml -j 8 --record``) ended
+SIGNOFF FAIL with 22 groups passed, among them placement, structure, equiv,
+crossings, clocks, exceptions, routing, power (632.2 mW), coverage, bench,
+mutants, ir, rtl, lvs and drc, with levels open (the lane's own run is
+OPEN), and failed on:
+
+* macros: the placed lane's abstract in the layout (SLVT obstructions),
+* electrical: slews up to 0.359 ns at SS on five pins,
+* slack: its pending row was stale, since setup and hold are met,
+* constrained and sdc: the shift mode's reset constraints,
+* gatesim: 11 of 22, the synthesized netlist from a random start.
+
+After the shift mode's resets got the port budget and a bound from the port,
+a run of the timing groups alone (``--only
+constrained,sdc,slack,exceptions,electrical``) passed constrained, sdc,
+exceptions and slack (setup +19.4 ps, hold +9.0 ps over both modes and
+every corner) and left electrical open. The whole run was not repeated.
+
 .. image:: ltm_top_route.png
