@@ -11,14 +11,18 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
 read_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
 set ::clock_tree_built 1
-set flow_dir [pwd]
-cd $::env(LTM_ROOT)
-source $::env(LTM_SDC)
-cd $flow_dir
-set_propagated_clock [all_clocks]
+proc eco_read_sdc {} {
+  set flow_dir [pwd]
+  cd $::env(LTM_ROOT)
+  source $::env(LTM_SDC)
+  cd $flow_dir
+  set_propagated_clock [all_clocks]
+}
+eco_read_sdc
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
 
 # Count the router's markers
 set report [open $::env(REPORTS_DIR)/5_route_drc_drt.rpt]
@@ -33,8 +37,49 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Move registers between clock leaf nets
+# The incremental global route follows the nets that change. The constraints
+# are read again, so that the port budgets count from the new mean arrival.
+if {[info exists ::env(LTM_CLOCK_ECO_WINDOW)]} {
+  source $::env(LTM_ROOT)/flow/clock_eco.tcl
+  eco_read_sdc
+}
+
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Repair hold with tighter checks where the functional constraints are loose
+# LTM_ECO_INPUT_HOLD_MIN: the shift mode gives the inputs a shorter outside
+# delay for hold than the functional mode, so hold on the inputs is repaired
+# against that delay, which serves both modes.
+# LTM_ECO_BLOCK_HOLD_UNCERTAINTY: flat timing reads hold into a hardened
+# block worse than the block's timing view does, so hold checks at the
+# blocks' clock pins get a larger uncertainty.
+if {[info exists ::env(LTM_ECO_INPUT_HOLD_MIN)]} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_mode scan_en}} { lappend inputs $port }
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -min $::env(LTM_ECO_INPUT_HOLD_MIN) $inputs
+}
+if {[info exists ::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY)]} {
+  set block_clocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]]} continue
+    lappend block_clocks [get_pins "[$inst getName]/clk"]
+  }
+  puts "eco: hold uncertainty of $::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY) ps at [llength $block_clocks] block clock pins"
+  set_clock_uncertainty -hold $::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY) $block_clocks
+}
+report_worst_slack -min -digits 1
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[info exists block_clocks]} {
+  unset_clock_uncertainty -hold $block_clocks
+}
+eco_read_sdc
 set changed 0
 set locked {}
 foreach inst [$block getInsts] {

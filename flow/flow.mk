@@ -39,8 +39,10 @@ FLOW_CELLS = DONT_USE_CELLS="$(FLOW_DONT_USE)"
 CTS_CELLS = DONT_USE_CELLS="$(CTS_DONT_USE)"
 ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/lane/config.mk WORK_HOME=$(FLOW_BUILD)/lane
 ORFS_LANE_ROUTE = $(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/lane/route.mk WORK_HOME=$(FLOW_BUILD)/lane
+ORFS_LANE_ECO = $(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/lane/eco.mk WORK_HOME=$(FLOW_BUILD)/lane
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/top
 ORFS_TOP_ROUTE = $(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/top/route.mk WORK_HOME=$(FLOW_BUILD)/top LANE_VIEWS=$(LANE_RESULTS)
+ORFS_TOP_ECO = $(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/top/eco.mk WORK_HOME=$(FLOW_BUILD)/top LANE_VIEWS=$(LANE_RESULTS)
 LANE_RESULTS = $(FLOW_BUILD)/lane/results/asap7/ltm_lane/base
 LANE_PLACE_VIEWS = $(LANE_RESULTS)/place_views
 TOP_RESULTS = $(FLOW_BUILD)/top/results/asap7/ltm_top/base
@@ -72,7 +74,8 @@ KEY_lane-scan := $(call content_hash,flow/scan.tcl,$(KEY_lane-place))
 KEY_lane-cts := $(call content_hash,flow/lane/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/port_clock.tcl,$(CTS_DONT_USE) $(KEY_lane-scan))
 KEY_lane-grt := $(KEY_lane-cts)
 KEY_lane-route := $(call content_hash,,$(LANE_ROUTE_ITERATIONS) $(KEY_lane-cts))
-KEY_lane-final := $(KEY_lane-route)
+KEY_lane-eco := $(call content_hash,flow/eco.tcl flow/clock_eco.tcl flow/lane/eco.mk,$(KEY_lane-route))
+KEY_lane-final := $(KEY_lane-eco)
 KEY_lane-views := $(call content_hash,flow/abstract.tcl,$(KEY_lane-final))
 KEY_top-synth := $(call content_hash,$(TOP_RTL) $(TOP_SDC) flow/top/config.mk flow/top/sources.mk,$(SYNTH_DONT_USE) $(KEY_lane-abstract))
 KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth) $(KEY_lane-views))
@@ -81,11 +84,11 @@ KEY_top-scan := $(call content_hash,flow/scan.tcl,$(KEY_top-place))
 KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/pre_cts.tcl flow/top/trunk.tcl flow/post_cts.tcl flow/port_clock.tcl,$(CTS_DONT_USE) $(KEY_top-scan))
 KEY_top-grt := $(KEY_top-cts)
 KEY_top-route := $(KEY_top-cts)
-KEY_top-eco := $(call content_hash,flow/eco.tcl,$(KEY_top-route))
+KEY_top-eco := $(call content_hash,flow/eco.tcl flow/top/eco.mk,$(KEY_top-route))
 KEY_top-final := $(KEY_top-eco)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-abstract top-synth top-floorplan top-place \
-        lane-scan lane-cts lane-grt lane-route lane-final lane-views \
+        lane-scan lane-cts lane-grt lane-route lane-eco lane-final lane-views \
         top-scan top-cts top-grt top-route top-eco top-final \
         lane-check top-check flow-keys FORCE
 lane-synth: $(FLOW_BUILD)/lane-synth.done
@@ -97,6 +100,7 @@ lane-scan: $(FLOW_BUILD)/lane-scan.done
 lane-cts: $(FLOW_BUILD)/lane-cts.done
 lane-grt: $(FLOW_BUILD)/lane-grt.done
 lane-route: $(FLOW_BUILD)/lane-route.done
+lane-eco: $(FLOW_BUILD)/lane-eco.done
 lane-final: $(FLOW_BUILD)/lane-final.done
 lane-views: $(FLOW_BUILD)/lane-views.done
 top-synth: $(FLOW_BUILD)/top-synth.done
@@ -111,7 +115,7 @@ top-final: $(FLOW_BUILD)/top-final.done
 
 # Show the stage keys
 flow-keys:
-	@$(foreach stage,lane-synth lane-floorplan lane-global-place lane-place lane-abstract lane-scan lane-cts lane-route lane-final lane-views top-synth top-floorplan top-place top-scan top-cts top-final,echo "$(stage) $(KEY_$(stage))";)
+	@$(foreach stage,lane-synth lane-floorplan lane-global-place lane-place lane-abstract lane-scan lane-cts lane-route lane-eco lane-final lane-views top-synth top-floorplan top-place top-scan top-cts top-eco top-final,echo "$(stage) $(KEY_$(stage))";)
 
 # Rewrite a key only when it changed
 $(FLOW_BUILD)/%.key: FORCE
@@ -183,10 +187,17 @@ $(FLOW_BUILD)/lane-grt.done: $(FLOW_BUILD)/lane-grt.key $(FLOW_BUILD)/lane-cts.d
 
 $(FLOW_BUILD)/lane-route.done: $(FLOW_BUILD)/lane-route.key $(FLOW_BUILD)/lane-grt.done
 	@echo "flow: lane detailed route from $(LANE_RESULTS)/5_1_grt.odb"
-	$(ORFS_LANE_ROUTE) $(CTS_CELLS) DETAILED_ROUTE_END_ITERATION=$(LANE_ROUTE_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_LANE_ROUTE) $(CTS_CELLS) DETAILED_ROUTE_END_ITERATION=$(LANE_ROUTE_ITERATIONS) do-5_2_route
+	$(call keep_route,$(FLOW_BUILD)/lane,ltm_lane)
 	@cp $< $@
 
-$(FLOW_BUILD)/lane-final.done: $(FLOW_BUILD)/lane-final.key $(FLOW_BUILD)/lane-route.done
+$(FLOW_BUILD)/lane-eco.done: $(FLOW_BUILD)/lane-eco.key $(FLOW_BUILD)/lane-route.done
+	@echo "flow: lane ECO on $(LANE_RESULTS)/5_2_route_drt.odb"
+	$(ORFS_LANE_ECO) $(CTS_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_LANE_ROUTE) $(CTS_CELLS) do-5_3_fillcell do-5_route do-5_route.sdc
+	@cp $< $@
+
+$(FLOW_BUILD)/lane-final.done: $(FLOW_BUILD)/lane-final.key $(FLOW_BUILD)/lane-eco.done
 	@echo "flow: lane final report and GDS from $(LANE_RESULTS)/5_route.odb"
 	$(ORFS_LANE_ROUTE) $(CTS_CELLS) do-finish
 	$(ORFS_LANE_ROUTE) $(CTS_CELLS) do-gds
@@ -245,7 +256,7 @@ $(FLOW_BUILD)/top-route.done: $(FLOW_BUILD)/top-route.key $(FLOW_BUILD)/top-grt.
 
 $(FLOW_BUILD)/top-eco.done: $(FLOW_BUILD)/top-eco.key $(FLOW_BUILD)/top-route.done
 	@echo "flow: top ECO on $(TOP_RESULTS)/5_2_route_drt.odb"
-	$(ORFS_TOP_ROUTE) $(CTS_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_TOP_ECO) $(CTS_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@cp $< $@
 

@@ -119,6 +119,14 @@ module ltm_tb;
   int seed;
   int errors = 0;
 
+  // Design assertions
+  // They judge state that a reset has set. From a random start the registers
+  // hold any value until the first reset has acted, so the assertions stay
+  // off until the bench releases that reset.
+  initial begin
+    $assertoff;
+  end
+
   // Clock
   int high_ps;
   int low_ps;
@@ -975,6 +983,7 @@ module ltm_tb;
     step(RESET_CYCLES);
     started = 1'b1;
     reset_release();
+    $asserton;
     s_axil_bready = 1'b1;
     s_axil_rready = 1'b1;
     wait_input_ready();
