@@ -26,6 +26,13 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 XP_CELLS := $(sort $(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_L$$/\1/p' $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef))
 CTS_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(filter-out HB1xp67,$(XP_CELLS))) SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
+# Keep the hold buffer out of the top's ECO
+# The ECO's repair times the nets that it adds without their wires. In
+# top-route-5 its hold repair put HB1xp67 before long wires on the paths from
+# scan_in into the lanes: up to 0.41 ns of slew at SS and -139.9 ps of setup
+# once routed. The top's ECO repairs hold with buffers.
+TOP_ECO_DONT_USE = $(CTS_DONT_USE) HB1xp67_ASAP7*
+
 # Map to LVT alone
 # Synthesis would otherwise spend SLVT freely. Repair swaps in SLVT only where
 # a path needs it, which keeps SLVT under its share of the cells.
@@ -84,7 +91,7 @@ KEY_top-scan := $(call content_hash,flow/scan.tcl,$(KEY_top-place))
 KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/pre_cts.tcl flow/top/trunk.tcl flow/post_cts.tcl flow/port_clock.tcl,$(CTS_DONT_USE) $(KEY_top-scan))
 KEY_top-grt := $(KEY_top-cts)
 KEY_top-route := $(KEY_top-cts)
-KEY_top-eco := $(call content_hash,flow/eco.tcl flow/top/eco.mk,$(KEY_top-route))
+KEY_top-eco := $(call content_hash,flow/eco.tcl flow/top/eco.mk,$(TOP_ECO_DONT_USE) $(KEY_top-route))
 KEY_top-final := $(KEY_top-eco)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-abstract top-synth top-floorplan top-place \
@@ -217,9 +224,12 @@ $(FLOW_BUILD)/top-synth.done: $(FLOW_BUILD)/top-synth.key $(FLOW_BUILD)/lane-abs
 
 # The top is floorplanned on the routed lane's abstract. The placed lane's
 # lacks the obstructions of the SLVT implants that repair brings in, and
-# sign-off compares the abstract with the one in the layout.
+# sign-off compares the abstract with the one in the layout. The database
+# that synthesis wrote holds the placed abstract, so it is written again from
+# the netlist with the routed one first.
 $(FLOW_BUILD)/top-floorplan.done: $(FLOW_BUILD)/top-floorplan.key $(FLOW_BUILD)/top-synth.done $(FLOW_BUILD)/lane-views.done
 	@echo "flow: top floorplan from $(TOP_RESULTS)/1_synth.odb"
+	$(ORFS_TOP) $(FLOW_CELLS) do-1_synth LANE_VIEWS=$(LANE_RESULTS)
 	$(ORFS_TOP) $(FLOW_CELLS) do-floorplan LANE_VIEWS=$(LANE_RESULTS)
 	@cp $< $@
 
@@ -256,7 +266,7 @@ $(FLOW_BUILD)/top-route.done: $(FLOW_BUILD)/top-route.key $(FLOW_BUILD)/top-grt.
 
 $(FLOW_BUILD)/top-eco.done: $(FLOW_BUILD)/top-eco.key $(FLOW_BUILD)/top-route.done
 	@echo "flow: top ECO on $(TOP_RESULTS)/5_2_route_drt.odb"
-	$(ORFS_TOP_ECO) $(CTS_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_TOP_ECO) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@cp $< $@
 

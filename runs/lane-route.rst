@@ -244,3 +244,66 @@ The project's own checks on this database all pass: hold buffers 6.95% of
 the logic cell area (13,673 cells), SLVT 2.50% of the cells, utilization
 55.68% of the outline, and every channel within its width. The scan shift
 simulation passes on the four chains of the scan stage's netlist.
+
+Routed-database ECO (lane-eco-1)
+--------------------------------
+
+lane-eco-1 is lane-route-2's routed database taken through the new ECO
+stage (``make lane-eco``: ``flow/eco.tcl`` with ``flow/lane/eco.mk``), then
+fill, the final report, the GDS and the three timing views. The stage
+extracts the routed wires, moves register clock pins between existing nets
+of the tree (``flow/clock_eco.tcl``), repairs slew, setup and hold, legalizes
+only the new and resized cells, and routes every signal net again from the
+global route's guides. Its own log::
+
+    worst slack max -36.4
+    worst slack min -2.1
+    eco: 5 markers left by the detailed router
+    clock eco: 10807 registers, mean arrival 411.9 ps at SS, 1322 nets to move to, 240 port registers
+    clock eco: 135 registers to move; before, 31 clock pins over 65 ps of slew and the worst port register 76.7 ps from the mean
+    [INFO RSZ-0034] Found 7 slew violations.
+    [INFO RSZ-0032] Inserted 888 hold buffers.
+    eco: 903 cells added or resized
+    worst slack max -17.3
+    worst slack min 10.0
+
+Hold was repaired against no outside delay on the inputs, as the shift mode
+has it. The detailed router went from 14,592 markers after its first
+iteration to none after its seventh, in 54 minutes at 8 threads and
+30.9 GB. The flow's final report reads setup -35.2 ps at SS: the repair's
+-17.3 ps had timed the nets that it changed without their wires (the
+resizer warns ``EST-0027 no estimated parasitics``), and the SRAM read of
+``u_splat`` into ``u_finisher.row_blur1`` stayed as long as before.
+
+Whole sign-off run of lane-eco-1 (``--record``):
+
+=============  =======  ===================================================
+group          result   figure or cause
+=============  =======  ===================================================
+slack          OPEN     setup -35.2 ps at SS (67 of 23,406 endpoints, the
+                        same SRAM read); hold -5.9 ps at SS, -9.4 ps at
+                        TT, -14.7 ps at FF in both modes, on scan links
+                        between registers whose clock pins moved (such as
+                        ``u_exchange.rx_e_tag[3]`` into
+                        ``rx_e_data[8]/SI``). The shift mode's input hold
+                        misses are gone.
+clocks         OPEN     port registers up to 60.7 ps from the mean at SS,
+                        74 of 491 over 47 ps (was 76.7 ps, 106); 7 clock
+                        pins up to 69.2 ps of slew at TT (was 162 ps, 31)
+electrical     PASS     (was 43 slew pins)
+routing        PASS     (was five M3 spacing markers)
+=============  =======  ===================================================
+
+The run's verdict was FAIL only because the rows for electrical and routing
+still stood; they are removed. What this run taught:
+
+* The clock moves must be timed with wires. The moved clock nets had none
+  in the repair, so hold on the scan links around them was judged wrong by
+  up to 25 ps. Moving the registers at the clock tree stage, in place of
+  ``flow/port_clock.tcl``, would let routing and extraction see them.
+* ``flow/clock_eco.tcl`` counts 240 port registers by walking the ports'
+  logic cones without the reset; sign-off counts 491, among them registers
+  that only the reset reaches (``u_remap.valid_delay[1]``, now the worst at
+  +60.7 ps). Those stay late.
+* The SRAM read into the finisher needs its capture registers clocked later
+  or a shorter path; repair at this stage does not find it.

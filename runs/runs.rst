@@ -39,13 +39,15 @@ top-route-3            routed, ECO   -31.6     -0.11        -5.9    0         0 
 top-route-4            placement     +129.7    0            n/a     n/a       n/a    15,995 cells synth
 top-route-4            routed, ECO   -12.3     -0.03        -2.9    0         0      23,473 cells
 top-route-4            sign-off      +19.4     0            +9.0    0         0      both modes, 3 corners
+lane-eco-1             ECO, routed   -35.2     -0.60        n/a     0         0      56% util., 903 cells changed
+lane-eco-1             sign-off      -35.2     -0.64        -14.7   0         0      both modes, 3 corners
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:
 
 * Lane first synthesis and the choice of BINS
 * Lane placement
-* Lane clock tree and routing
+* Lane clock tree and routing, with the lane's routed-database ECO
 * Top placement
 * Top foot strip
 * RTL integration on the top-level testbench

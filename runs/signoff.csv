@@ -1,28 +1,28 @@
 name,figure,value
 ltm_lane,bench_gpixel_per_s,4.2418
-ltm_lane,cell_area_um2,11499.9
+ltm_lane,cell_area_um2,11552.9
 ltm_lane,core_area_um2,37294.5
 ltm_lane,die_area_um2,37670.1
 ltm_lane,excepted_endpoints,0
 ltm_lane,exceptions,4
-ltm_lane,hold_slack_ns,-0.02408
+ltm_lane,hold_slack_ns,-0.01473
 ltm_lane,period_ns,0.943
-ltm_lane,power_mw,155.776
-ltm_lane,setup_slack_ns,-0.036369
+ltm_lane,power_mw,155.811
+ltm_lane,setup_slack_ns,-0.035221
 ltm_lane,synth_cells,72086
 ltm_lane,timed_endpoints,47032
-ltm_lane,wire_length_um,490262
+ltm_lane,wire_length_um,491834
 ltm_top,bench_gpixel_per_s,4.2418
-ltm_top,cell_area_um2,2577.92
+ltm_top,cell_area_um2,2662.54
 ltm_top,core_area_um2,167927
 ltm_top,die_area_um2,168725
-ltm_top,excepted_endpoints,63
+ltm_top,excepted_endpoints,65
 ltm_top,exceptions,11
-ltm_top,hold_slack_ns,0.009022
+ltm_top,hold_slack_ns,-0.021318
 ltm_top,max_delays_ns,12.829
 ltm_top,period_ns,0.943
-ltm_top,power_mw,632.221
-ltm_top,setup_slack_ns,0.019392
+ltm_top,power_mw,632.357
+ltm_top,setup_slack_ns,-0.139847
 ltm_top,synth_cells,15991
 ltm_top,timed_endpoints,14218
-ltm_top,wire_length_um,160866
+ltm_top,wire_length_um,161540
