@@ -41,6 +41,8 @@ top-route-4            routed, ECO   -12.3     -0.03        -2.9    0         0 
 top-route-4            sign-off      +19.4     0            +9.0    0         0      both modes, 3 corners
 lane-eco-1             ECO, routed   -35.2     -0.60        n/a     0         0      56% util., 903 cells changed
 lane-eco-1             sign-off      -35.2     -0.64        -14.7   0         0      both modes, 3 corners
+top-route-5            routed, ECO   -137      not read     n/a     0         n/a    2,315 cells changed
+top-route-5            sign-off      -139.9    not read     -21.3   0         0      cut off in drc
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:
@@ -50,6 +52,7 @@ Records:
 * Lane clock tree and routing, with the lane's routed-database ECO
 * Top placement
 * Top foot strip
+* Top clock tree and routing, with the top's routed-database ECO
 * RTL integration on the top-level testbench
 
 The pictures are drawn by ``flow/picture.tcl`` and ``flow/picture.py``

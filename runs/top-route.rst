@@ -194,4 +194,38 @@ constrained,sdc,slack,exceptions,electrical``) passed constrained, sdc,
 exceptions and slack (setup +19.4 ps, hold +9.0 ps over both modes and
 every corner) and left electrical open. The whole run was not repeated.
 
+top-route-5 on the lane's ECO views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-route-5 rebuilt the top from its scan stage on lane-eco-1's views (the
+lane after its routed-database ECO). The top's ECO stage began at setup
++8.3 ps and hold -51.3 ps (``u_regs.curve0[15]/SI``), put in 619 hold
+buffers and changed 2,315 cells. The flow's final report then read setup
+WNS -137 ps at SS, from ``scan_in[10]`` into ``u_lane2/scan_in[2]``: the
+ECO's hold repair had chosen HB1xp67, whose drive is weak, and put it in
+front of long wires, which the repair timed without their wires (the
+estimate is made on the placement, EST-0027).
+
+A whole sign-off run (``signoff run signoff/ltm_top.toml -j 12 --record``)
+passed lock, placement, size, grid, structure, crossings, equiv,
+parasitics, corners, design, clocks, constrained, exceptions, sdc, bench,
+routing, gatesim (22 of 22), coverage, power, ir, rtl, lvs and mutants. It
+was cut off by a stop of the machine during drc, so drc has no result and
+the run no verdict. It failed on:
+
+* slack: setup -139.9 ps at SS (three endpoints, ``scan_in[10]`` into
+  ``u_lane2/scan_in[2]``) and hold -21.3 ps at FF (``scan_in[14]`` into
+  ``u_lane3/scan_in[2]``),
+* electrical: slews up to 0.406 ns at SS on ten pins (``place2317/A``;
+  ``hold7660/Y`` at 0.389 ns), all behind HB1xp67 hold buffers,
+* macros: the lane abstract in the layout lacks the SLVT implant
+  obstructions of the routed lane's abstract. The floorplan read the lane
+  from the top's synthesis database, which synthesis had written on the
+  placed lane's abstract.
+
+Two changes follow, neither yet run through the whole flow: the top's
+floorplan stage writes the synthesis database again on the routed lane's
+abstract before it starts, and the top's ECO repairs hold with the
+ordinary buffers, with HB1xp67 on its list of cells it may not use.
+
 .. image:: ltm_top_route.png

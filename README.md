@@ -14,14 +14,15 @@ four times in ``ltm_top``.
 ![Routed top (top-route-4)](runs/ltm_top_route.png)
 
 The design is not signed off. The RTL is frozen (runs record RTL freeze).
-Both levels are routed to GDS from the frozen RTL: the lane in lane-route-2
-and the top, with four copies of that lane, in top-route-4. The lane's
-whole sign-off run ends SIGNOFF OPEN (23 groups passed; routing, slack,
-clocks and electrical open). The top's whole sign-off run fails on items
-that are listed in `signoff/pending` with their figures (the lane abstract
-in its layout, slews on five pins, the synthesized netlist's gate-level runs
-from a random start) and on shift-mode constraint items that were mended
-after it and passed in a run of those groups alone.
+Both levels are routed to GDS from the frozen RTL. The lane was routed in
+lane-route-2 and mended by a routed-database ECO in lane-eco-1; its whole
+sign-off run has 23 groups passed and slack and clocks open, each with a
+row in `signoff/pending`. The top was routed with four copies of
+lane-route-2 in top-route-4, whose whole sign-off run failed on items now
+mended (listed in the runs' records), and again on lane-eco-1 in
+top-route-5, whose whole run was cut off during drc with slack, electrical
+and macros failing; those three stand in `signoff/pending` with their
+figures and causes.
 
 ## Targets and measured results
 
@@ -33,24 +34,24 @@ after it and passed in a run of those groups alone.
 | mutants | 26 of 30, 14 of 20 in control | lane passes both; top 26 of 30, 17 of 20 | `--only mutants` |
 | no unknown control output after reset | none | 0 cycles in three release orders | `tests/xcheck.sh` |
 | placement gate | WNS no worse than -47 ps | lane -18.5 ps, top +129.7 ps | lane-route-2, top-route-4 |
-| setup at SS, routed | slack not negative | lane -36.4 ps (50 of 23,406 endpoints); top met in both modes | sign-off of lane-route-2 and top-route-4 |
-| hold, routed | slack not negative | lane -2.1 ps at SS, -24.1 ps in shift; top met | sign-off |
+| setup at SS, routed | slack not negative | lane -35.2 ps (67 of 23,406 endpoints); top met in both modes on lane-route-2, -139.9 ps on lane-eco-1 | sign-off of lane-eco-1, top-route-4 and top-route-5 |
+| hold, routed | slack not negative | lane -5.9 ps at SS, -9.4 ps at TT, -14.7 ps at FF; top met on lane-route-2, -21.3 ps at FF on lane-eco-1 | sign-off of lane-eco-1, top-route-4 and top-route-5 |
 | flat timing of the assembly | slack not negative | setup met inside, -94.4 ps on input ports; hold -4.2 ps at FF | own check, top-route-4 |
-| gate-level simulation | every run on both netlists | lane 22 of 22; top 11 of 22 (synthesized netlist fails from a random start) | sign-off |
-| routing and LVS | no marker, no short | lane five M3 spacing markers, LVS passes; top clean | sign-off |
+| gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-1 and top-route-5 |
+| routing and LVS | no marker, no short | both levels clean, LVS passes | sign-off of lane-eco-1, top-route-4 and top-route-5 |
 | cells, lane | 26,000 planned, 52,000 ceiling | 72,106 after synthesis | lane-route-2 |
 | cells, top's own logic | 10,000 planned | 15,995 after synthesis | top-route-4 |
 | SRAM macros | 80 | 80 (20 a lane) | lane-route-2 |
-| lane utilization | 54% | 52.3% after scan, 55.68% routed (own check passes) | lane-route-2 |
+| lane utilization | 54% | 52.3% after scan, 55.82% routed (own check passes) | lane-eco-1 |
 | lane outline | 1.5 times as tall as wide | 158.544 x 237.6 um | floorplan check |
 | plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check |
 | scan chains | 4 a lane, 2 in the top | lane 4 of 2,701 or 2,702 flops; top 2,094 and 1,131; all 18 shift | scan stage, `make scan-shift` |
 | insertion delay, skew | 595 / 714 ps, 100 ps | register clock 699 ps, skew 14 ps; core clock skew 657 ps (lanes 514 to 704, top flops 502, divider 47) | own check, top-route-4 |
-| port register skew (lane) | 5% of the period | 76.7 ps against 47 ps | sign-off of lane-route-2 |
-| hold buffers | under 10% of cell area | lane 6.95%, top 7.37% | own check |
-| SLVT share | at most 25% | lane 2.50%, top 0.25% | own check |
+| port register skew (lane) | 5% of the period | 60.7 ps against 47 ps (74 of 491 registers) | sign-off of lane-eco-1 |
+| hold buffers | under 10% of cell area | lane 7.37% (lane-eco-1), top 7.37% (top-route-4) | own check |
+| SLVT share | at most 25% | lane 2.48% (lane-eco-1), top 0.25% (top-route-4) | own check |
 | static IR drop | 1.5% a level | passes at both levels | sign-off |
-| power | none | lane 155.8 mW | sign-off of lane-route-2 |
+| power | none | lane 155.8 mW, top 632.4 mW | sign-off of lane-eco-1 and top-route-5 |
 
 ## Layout
 
@@ -90,15 +91,17 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 | `make bench` | lock, design and bench checks of both levels |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make lane-place`, `make top-place` | the flow through placement; each stage reruns only when its inputs' content changes |
-| `make lane-views` | the lane through scan, clock tree, routing, GDS and its three timing views |
+| `make lane-eco` | the lane through scan, clock tree, routing and the routed-database ECO stage |
+| `make lane-views` | the lane through fill, GDS and its three timing views |
 | `make top-final` | the top through scan, clock tree, routing, the routed-database ECO stage and GDS |
 | `make xcheck` | the four-state reset check |
 | `make scan-shift` | the scan shift simulation of both levels |
 | `make post-layout-checks` | flat timing, clock insertion and skew, hold-buffer area, SLVT share, utilization and channels, on what sign-off wrote for each level |
 
-CI took 41 minutes on 8 cores in its last local run (before the floorplan check moved behind the lane's scan stage), above the 20-minute
-aim: the lane's synthesis and placement and the top's mutant check take
-most of it.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed in 43 minutes in
+its last local run, at commit `be44f32`, beside a detailed routing run:
+above the 20-minute aim, since the lane's synthesis and placement and the
+top's mutant check take most of it.
 
 ## Status
 
@@ -107,26 +110,30 @@ model, the full RTL at 8 bins (frozen), the testbench with coverage above
 90% at both levels and the mutant bars at both levels, the four-state check,
 the scan stage and its shift simulation, constraints for both modes,
 placement of both levels within the gate, the top's own clock trunk with
-padded core and register clocks, and routing and GDS of both levels.
+padded core and register clocks, routing and GDS of both levels, the
+lane's routed-database ECO, and gate-level simulation of both levels' netlists.
 
 Open, each with its figure in `signoff/pending`:
 
-* Lane timing: setup -36.4 ps at SS on 50 endpoints and hold misses of a
-  few ps (24 ps in shift). The lane has no routed-database ECO yet; the top
-  has one (`flow/eco.tcl`).
-* Lane clocks: port registers up to 76.7 ps from the mean arrival, and 31
-  clock pins with too much slew, left by the script that moves late port
-  registers up the tree.
-* Slews over 0.32 ns on 43 lane pins and five top pins, and five M3 spacing
-  markers in the lane.
+* Lane timing (lane-eco-1): setup -35.2 ps at SS on 67 endpoints, an SRAM
+  read of the splat unit into the finisher's row blur, which repair does
+  not shorten; hold -5.9 to -14.7 ps on scan links next to registers whose
+  clock pins the ECO moved, since its repair timed the moved clock nets
+  without wires.
+* Lane clocks: port registers up to 60.7 ps from the mean arrival at SS
+  (74 of 491), and 7 clock pins with up to 69.2 ps of slew at TT. The clock
+  moves belong in the clock tree stage, where routing and extraction see
+  them.
+* Top timing and slews (top-route-5): setup -139.9 ps and hold -21.3 ps on
+  paths from `scan_in` into the lanes, slews up to 0.406 ns, all behind
+  weak hold buffers that the top's ECO chose. The flow now keeps those
+  buffers out of the top's ECO; that run has no sign-off yet.
+* The top's layout carries the placed lane's abstract (top-route-5); the
+  flow now writes the top's synthesis database again on the routed one.
 * The core clock's insertion window and skew across partitions: the lanes'
   own trees spread 190 ps, and the top's flops sit about 100 ps before the
   lanes' mean.
-* Flat timing: hold 4.2 ps short at FF from the top's exchange stations into
-  the lanes.
-* The top's layout carries the placed lane's abstract; the flow now
-  floorplans it on the routed one, which the next top run will use.
-* The synthesized top netlist's gate-level runs fail from a random initial
-  state at time 0.
+* Flat timing (top-route-4 with lane-route-2): hold 4.2 ps short at FF from
+  the top's exchange stations into the lanes.
 * The cell counts are far above the plan at both levels; BINS stays 8, as
   the requirements fix.
