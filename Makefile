@@ -26,7 +26,10 @@ TOP_NETLIST = build/flow/top/results/asap7/ltm_top/base/1_2_yosys.v
 CI_RTL_CHECKS = lock,design,bench,mutants
 
 # Run what continuous integration runs
-ci: ci-rtl ci-flow
+# The RTL checks and the flow run side by side; the flow's stages keep their
+# own order.
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-rtl ci-flow
 
 ci-rtl:
 	$(SIGNOFF) run signoff/ltm_lane.toml --only $(CI_RTL_CHECKS) -j 4 --out build/ci/lane-rtl

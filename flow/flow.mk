@@ -172,8 +172,10 @@ $(FLOW_BUILD)/lane-abstract.done: $(FLOW_BUILD)/lane-abstract.key $(FLOW_BUILD)/
 # Scan chains
 # The flops are swapped for scan flops on the placed lane, legalized and
 # stitched by location. The stage starts again from the detailed placement
-# each time, and its result replaces 3_place.odb for the clock tree.
-$(FLOW_BUILD)/lane-scan.done: $(FLOW_BUILD)/lane-scan.key $(FLOW_BUILD)/lane-place.done
+# each time, and its result replaces 3_place.odb for the clock tree. It waits
+# for the placed lane's views, which read 3_place.odb before scan, so that
+# the two never run side by side under make -j.
+$(FLOW_BUILD)/lane-scan.done: $(FLOW_BUILD)/lane-scan.key $(FLOW_BUILD)/lane-place.done | $(FLOW_BUILD)/lane-abstract.done
 	@echo "flow: lane scan chains on $(LANE_RESULTS)/3_5_place_dp.odb"
 	cp $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_RESULTS)/3_place.odb
 	$(ORFS_LANE) $(FLOW_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/scan.tcl RUN_LOG_NAME_STEM=3_7_scan
