@@ -98,10 +98,12 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 | `make scan-shift` | the scan shift simulation of both levels |
 | `make post-layout-checks` | flat timing, clock insertion and skew, hold-buffer area, SLVT share, utilization and channels, on what sign-off wrote for each level |
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed in 43 minutes in
-its last local run, at commit `be44f32`, beside a detailed routing run:
-above the 20-minute aim, since the lane's synthesis and placement and the
-top's mutant check take most of it.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed in 21.5 minutes
+in its last local run, at commit `7388e71`, at a lower priority beside the
+lane's flow at 8 threads. `make ci` runs the RTL checks of both levels
+beside the flow stages; the top's mutant check (14 minutes) and the lane's
+synthesis and placement are most of it, so the 20-minute aim is nearly
+met.
 
 ## Status
 
