@@ -307,3 +307,17 @@ still stood; they are removed. What this run taught:
   +60.7 ps). Those stay late.
 * The SRAM read into the finisher needs its capture registers clocked later
   or a shorter path; repair at this stage does not find it.
+
+lane-eco-1 was built again from the committed files on a new machine
+(``make -j2 top-final``, 8 threads a stage): the ECO's log, the final report
+(WNS -35.22 ps, TNS -598.5 ps at SS) and every sign-off figure came out the
+same. The detailed routing of the ECO took 64 minutes. A whole sign-off run
+of the rebuilt lane (``signoff run signoff/ltm_lane.toml --record -j 4``)
+ended::
+
+    SIGNOFF OPEN ltm_lane (not signed off): 25 passed; open: slack, clocks
+
+with the figures of the table above. The own checks on its layout pass
+again: hold buffers 7.37% of the logic cell area, SLVT 2.48% of 88,743
+cells, utilization 55.82% of the outline, and every channel within its
+width.
