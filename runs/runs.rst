@@ -43,6 +43,8 @@ lane-eco-1             ECO, routed   -35.2     -0.60        n/a     0         0 
 lane-eco-1             sign-off      -35.2     -0.64        -14.7   0         0      both modes, 3 corners
 top-route-5            routed, ECO   -137      not read     n/a     0         n/a    2,315 cells changed
 top-route-5            sign-off      -139.9    not read     -21.3   0         0      cut off in drc
+top-route-6            routed, ECO   -17.8     -0.02        n/a     0         0      333 hold buffers
+top-route-6            sign-off      +32.9     0            +7.5    0         0      no drc, gatesim
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:

@@ -228,4 +228,37 @@ floorplan stage writes the synthesis database again on the routed lane's
 abstract before it starts, and the top's ECO repairs hold with the
 ordinary buffers, with HB1xp67 on its list of cells it may not use.
 
+top-route-6: the routed abstract and no weak hold buffers in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-route-6 rebuilt both levels from the committed files on a new machine
+(``make -j2 top-final``, 8 threads a stage; the lane came out as
+lane-eco-1), with the two changes above. The top's ECO began at setup
++8.3 ps and hold -51.3 ps, found 1,372 hold endpoints and inserted 333
+buffers, and stopped with one endpoint left (``[WARNING RSZ-0064] Unable to
+repair all hold checks within margin``): ``u_regs.curve0[15]/SI``, the head
+of the register clock's scan chain, fed from ``scan_in[17]`` through the
+sixteen HB1xp67 that the clock tree stage's repair had put in. The
+detailed router ended without markers and the flow's final report read
+setup WNS -17.8 ps at SS with both corners loaded.
+
+A run of every layout and timing group (``signoff run
+signoff/ltm_top.toml --only lock,size,equiv,rtl,structure,crossings,
+placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,
+slack,clocks,electrical,sdc,constrained,exceptions,levels -j 12``; drc,
+gatesim, bench, coverage and mutants left out for time) passed 18 groups,
+among them slack: setup +32.9 ps at SS, hold +7.5 ps at FF, in both modes
+and at every corner. ``u_regs.curve0[15]/SI`` meets hold in sign-off, which
+times one corner at a time. macros now passes; its row and the slack row
+were stale and are removed. Still open:
+
+* electrical: four pins over 0.32 ns at SS, the worst ``place2307/A`` at
+  0.342 ns (was ten, up to 0.406 ns),
+* levels: the lane's own run is OPEN.
+
+Power 632.4 mW, static IR drop 1.50%, wire length 162,243 um, 20,500
+placed cells.
+The run was not a whole one, so ``runs/signoff.csv`` still holds the top's
+figures of the top-route-5 run.
+
 .. image:: ltm_top_route.png
