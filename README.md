@@ -37,7 +37,7 @@ the runs' records.
 | placement gate | WNS no worse than -47 ps | lane -18.5 ps, top +129.7 ps | lane-route-2, top-route-4 |
 | setup at SS, routed | slack not negative | lane -35.2 ps (67 of 23,406 endpoints); top +32.9 ps | sign-off of lane-eco-1 and top-route-6 |
 | hold, routed | slack not negative | lane -5.9 ps at SS, -9.4 ps at TT, -14.7 ps at FF; top +7.5 ps at FF | sign-off of lane-eco-1 and top-route-6 |
-| flat timing of the assembly | slack not negative | setup met inside, -94.4 ps on input ports; hold -4.2 ps at FF | own check, top-route-4 |
+| flat timing of the assembly | slack not negative | setup -147.1 ps at SS and hold -44.4 ps at FF, the worst listed paths all at ports | own check, top-route-6 with lane-eco-1 |
 | gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-1 and top-route-5 |
 | routing and LVS | no marker, no short | both levels clean, LVS passes | sign-off of lane-eco-1 and top-route-6 |
 | cells, lane | 26,000 planned, 52,000 ceiling | 72,106 after synthesis | lane-route-2 |
@@ -132,7 +132,8 @@ Open, each with its figure in `signoff/pending`:
 * The core clock's insertion window and skew across partitions: the lanes'
   own trees spread 190 ps, and the top's flops sit about 100 ps before the
   lanes' mean.
-* Flat timing (top-route-4 with lane-route-2): hold 4.2 ps short at FF from
-  the top's exchange stations into the lanes.
+* Flat timing (top-route-6 with lane-eco-1): setup 147.1 ps and hold
+  44.4 ps short, on paths from and to ports whose budget in the flat
+  session counts from a mean arrival that includes the lanes' registers.
 * The cell counts are far above the plan at both levels; BINS stays 8, as
   the requirements fix.
