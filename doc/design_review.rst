@@ -114,7 +114,10 @@ test or run that covers it. A row whose test has not yet landed says so.
      - lane-route-2: about 8,590 hold buffers after the tree and 492 at
        global routing; the own hold-buffer area check passes at 6.95% of
        the lane's logic cell area (7.37% at the top, top-route-4). Routed
-       hold at FF misses by 1.3 ps in the lane alone
+       hold at FF misses by 1.3 ps in the lane alone. After the lane's
+       routed-database ECO (lane-eco-1, 888 more hold buffers) the check
+       passes at 7.37% and hold at FF misses by 14.7 ps on scan links next
+       to moved clock pins; the top's check fails at 11.82% (top-route-6)
    * - R13
      - The later register-clock insertion makes every core-to-register path
        hold-critical, and lane clocks run late against padded stations.
@@ -124,6 +127,8 @@ test or run that covers it. A row whose test has not yet landed says so.
      - flat timing at FF with extracted parasitics (top-route-4 with
        lane-route-2): hold misses of up to 4.2 ps on 40 paths from the
        top's exchange stations into the lanes, so the finding stands open.
+       With top-route-6 and lane-eco-1 the flat hold misses reach 44.4 ps
+       at FF, and the worst listed paths all end at output ports.
        The top's own sign-off meets hold in both modes. The register
        clock sits at 699 ps against the core flops' 502 ps at SS
    * - S1

@@ -47,10 +47,10 @@ the runs' records.
 | lane outline | 1.5 times as tall as wide | 158.544 x 237.6 um | floorplan check |
 | plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check |
 | scan chains | 4 a lane, 2 in the top | lane 4 of 2,701 or 2,702 flops; top 2,094 and 1,131; all 18 shift | scan stage, `make scan-shift` |
-| insertion delay, skew | 595 / 714 ps, 100 ps | register clock 699 ps, skew 14 ps; core clock skew 657 ps (lanes 514 to 704, top flops 502, divider 47) | own check, top-route-4 |
+| insertion delay, skew | 595 / 714 ps, 100 ps | register clock 724 ps, skew 11.8 ps; core clock skew 676 ps (lanes 531 to 720, top flops 467, divider 44) | own check, top-route-6 |
 | port register skew (lane) | 5% of the period | 60.7 ps against 47 ps (74 of 491 registers) | sign-off of lane-eco-1 |
-| hold buffers | under 10% of cell area | lane 7.37% (lane-eco-1), top 7.37% (top-route-4) | own check |
-| SLVT share | at most 25% | lane 2.48% (lane-eco-1), top 0.25% (top-route-4) | own check |
+| hold buffers | under 10% of cell area | lane 7.37% (lane-eco-1), top 11.82% (top-route-6) | own check |
+| SLVT share | at most 25% | lane 2.48% (lane-eco-1), top 0.20% (top-route-6) | own check |
 | static IR drop | 1.5% a level | passes at both levels | sign-off |
 | power | none | lane 155.8 mW, top 632.4 mW | sign-off of lane-eco-1 and top-route-6 |
 
@@ -128,6 +128,8 @@ Open, each with its figure in `signoff/pending`:
   moves belong in the clock tree stage, where routing and extraction see
   them.
 * Top slews (top-route-6): four pins over 0.32 ns at SS, up to 0.342 ns.
+* Top hold buffers (top-route-6): 11.82% of the logic cell area, since the
+  top's ECO repairs hold with ordinary buffers.
   drc and gate-level simulation were not run on top-route-6.
 * The core clock's insertion window and skew across partitions: the lanes'
   own trees spread 190 ps, and the top's flops sit about 100 ps before the
