@@ -261,4 +261,12 @@ placed cells.
 The run was not a whole one, so ``runs/signoff.csv`` still holds the top's
 figures of the top-route-5 run.
 
+The own checks on top-route-6 with lane-eco-1 (``make post-layout-checks``,
+then the rest with ``make -k`` after flat timing failed): flat timing
+misses setup by 147.1 ps at SS and hold by 44.4 ps at FF, with the worst
+listed paths all from or to ports; core clock skew 676.1 ps at SS against
+100 ps, register clock 719 to 731 ps (skew 11.8 ps); hold buffers 11.82% of
+the top's logic cell area, over the 10% bar (7.37% in top-route-4, where the
+ECO used HB1xp67); SLVT 0.20% of 20,500 cells; channels pass.
+
 .. image:: ltm_top_route.png
