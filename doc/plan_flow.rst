@@ -341,9 +341,21 @@ lane-floorplan      outline, pins, macro columns, taps, power grid      ``1_synt
 lane-global-place   global placement alone, for a quick run             ``2_floorplan.odb``
 lane-place          global placement, repair, detailed placement        ``2_floorplan.odb``
 lane-abstract       abstract LEF and one timing view per corner         ``3_place.odb``
+lane-scan           scan flops and chains stitched by location          ``3_5_place_dp.odb``
+lane-cts            clock tree, port register clocks, timing repair     ``3_place.odb``
+lane-grt            global route                                        ``4_cts.odb``
+lane-route          detailed route, five iterations                     ``5_1_grt.odb``
+lane-eco            routed-database ECO, fill                           ``5_2_route_drt.odb``
+lane-final          final report and GDS                                ``5_route.odb``
+lane-views          abstract and timing views of the routed lane        ``6_final.odb``
 top-synth           synthesis of ``ltm_top`` with the lane views        RTL, lane views
 top-floorplan       die, pins, lane placements, taps, power grid        ``1_synth.odb``
 top-place           placement of the top                                ``2_floorplan.odb``
+top-scan            scan chains of the top's flops, one for each clock  ``3_5_place_dp.odb``
+top-cts             own trunk and pad chains, trees, timing repair      ``3_place.odb``
+top-grt, top-route  global and detailed route                           ``4_cts.odb``
+top-eco             routed-database ECO, fill                           ``5_2_route_drt.odb``
+top-final           final report and GDS                                ``5_route.odb``
 lane-check          floorplan and scan target check of the placed lane  ``3_place.odb``
 top-check           the same for the placed top                         ``3_place.odb``
 ==================  ==================================================  =====================
@@ -359,6 +371,35 @@ corners loaded the fast view takes the slow corner's clock-to-output. They are
 written from the placed lane and without port drivers, so their figures are
 estimates until the lane is routed.
 
+Routed-database ECO
+~~~~~~~~~~~~~~~~~~~
+
+The lane and the top each end routing with a scripted ECO stage
+(``flow/eco.tcl``) on the detailed router's database. It extracts the
+routed wires, reads the constraints on the propagated tree, and then:
+
+1. in the lane, moves register clock pins between leaf nets of the tree
+   (``flow/clock_eco.tcl``): a register with more than 65 ps of clock slew
+   at SS goes to a nearby leaf with less than 55 ps, and a port register more
+   than 30 ps from the mean arrival goes to the nearby leaf whose driver comes
+   nearest the mean. The port registers are those at the end of a port's
+   logic cone, the reset's included;
+2. repairs slew and setup;
+3. in the lane, clocks the registers that still miss setup later by a buffer
+   of their own on their leaf net, one to three stages, where the paths that
+   start at them have the slack (``flow/useful_skew.tcl``), and repairs setup
+   again;
+4. repairs hold with a 10 ps margin. Clock nets that the moves or the useful
+   skew changed have no extracted wires in this session, so their registers
+   are clocked early here; hold checks at those registers take the most that
+   their net's registers moved early, and 5 ps more, as extra uncertainty.
+   In the lane, hold on the inputs is repaired against an outside delay of
+   0, which serves the shift mode too. At the top, hold checks at the lanes'
+   clock pins take 6 ps more, for the difference between flat timing and
+   the lanes' timing views, and HB1xp67 is not used;
+5. legalizes the new and resized cells alone, and routes every signal net
+   again from the kept global route.
+
 ``make lane-check`` holds the placed lane to the floorplan and scan targets:
 utilization on the lane outline, the keep-outs, the channel, corridor and
 port-strip widths against their minimums, the pin edge, height, layer and
@@ -368,4 +409,5 @@ lanes' pin clusters and the top's pin row instead. Both run
 ``tests/check_floorplan.tcl``, which you can also point at any database with
 ``CHECK_LEVEL``, ``CHECK_DB`` and ``CHECK_SETTINGS``. It ends with a line of
 passed and failed checks and exits with 1 on any failure. It does not trace
-scan chains, because scan insertion is not yet part of the flow.
+scan chains: ``make scan-shift`` shifts a pattern through every chain of the
+scan stage's netlists.

@@ -57,16 +57,18 @@ namespace eval clock_eco {
   }
 
   # The registers at the end of a port path
-  # The cone of each signal port is walked through the logic cells, which is
-  # how flow/port_clock.tcl finds them at the clock tree: the reset and the
-  # test controls reach every register and are left out.
+  # The cone of each signal port and the reset is walked through the logic
+  # cells, as flow/port_clock.tcl does at the clock tree. Sign-off counts the
+  # registers that the reset reaches among the port registers too (491 in
+  # lane-eco-1, against 240 without the reset). The test controls reach every
+  # register and are left out.
   proc port_registers {block} {
     set names [dict create]
     set seen [dict create]
     set queue {}
     foreach port [$block getBTerms] {
       set name [$port getName]
-      if {[string match scan* $name] || $name in {clk rst_n} || [$port getNet] eq "NULL"} continue
+      if {[string match scan* $name] || $name eq "clk" || [$port getNet] eq "NULL"} continue
       lappend queue [list [$port getNet] [expr {[$port getIoType] eq "INPUT"}]]
     }
     while {[llength $queue] > 0} {
@@ -99,6 +101,7 @@ set clock_eco_window $::env(LTM_CLOCK_ECO_WINDOW)
 set clock_eco_reach $::env(LTM_CLOCK_ECO_REACH)
 set clock_eco_fanout $::env(LTM_CLOCK_ECO_FANOUT)
 set clock_eco_slew $::env(LTM_CLOCK_ECO_SLEW)
+set clock_eco_target_slew $::env(LTM_CLOCK_ECO_TARGET_SLEW)
 set clock_eco_dry [expr {[info exists ::env(LTM_CLOCK_ECO_DRY)] && $::env(LTM_CLOCK_ECO_DRY)}]
 
 # Read every register's clock net, arrival and slew at SS
@@ -123,12 +126,14 @@ foreach pin [sta::all_registers -clock_pins] {
 set mean [expr {$sum / [llength $registers]}]
 
 # The nets a register may go to: driven by a clock buffer, with registers
-# and no slow slew on them
+# and a slew under LTM_CLOCK_ECO_TARGET_SLEW on them. The moves add sinks to
+# these nets, and the repair that follows times them without wires, so the
+# target's slew keeps room below LTM_CLOCK_ECO_SLEW.
 set targets [dict create]
 dict for {name slew} $net_slew {
   set net [$clock_eco_block findNet $name]
   set driver [clock_eco::buffer $net]
-  if {$driver eq "NULL" || $slew > $clock_eco_slew} continue
+  if {$driver eq "NULL" || $slew > $clock_eco_target_slew} continue
   set out [sta::find_pin "[$driver getName]/Y"]
   set sinks [expr {[llength [$net getITerms]] - 1}]
   dict set targets $name [list $net [clock_eco::domain $net] [clock_eco::location $driver] [clock_eco::arrival $out] $sinks]
@@ -186,10 +191,42 @@ foreach entry $registers {
 puts [format "clock eco: %d registers to move; before, %d clock pins over %.0f ps of slew and the worst port register %.1f ps from the mean" \
   [llength $moves] $slow $clock_eco_slew $worst_before]
 
+# The nets that lose or gain a sink are listed in ::eco_changed_clock_nets
 if {!$clock_eco_dry} {
+  set moved [dict create]
   foreach move $moves {
     lassign $move term target_net
+    lappend ::eco_changed_clock_nets [$term getNet] $target_net
+    dict set moved [[$term getInst] getName] 1
     $term disconnect
     $term connect $target_net
   }
+}
+
+# How much earlier the changed nets now clock their registers
+# A changed net loses its extracted wires in this session, so the registers
+# that stay on it are clocked earlier here than they will be once it is
+# routed again. The most that any of them moved is kept for the net in
+# ::eco_clock_error, in ps at SS; a moved register takes its new net's.
+if {!$clock_eco_dry && [llength $moves] > 0} {
+  set before [dict create]
+  foreach entry $registers {
+    lassign $entry inst term time slew
+    dict set before [$inst getName] $time
+  }
+  worst_slack -max
+  set worst_error 0.0
+  foreach net $::eco_changed_clock_nets {
+    set error 0.0
+    foreach term [$net getITerms] {
+      set name [[$term getInst] getName]
+      if {![$term isInputSignal] || [dict exists $moved $name] || ![dict exists $before $name]} continue
+      set now [clock_eco::arrival [sta::find_pin "$name/[[$term getMTerm] getName]"]]
+      if {$now eq ""} continue
+      set error [expr {max($error, [dict get $before $name] - $now)}]
+    }
+    dict set ::eco_clock_error [$net getName] $error
+    set worst_error [expr {max($worst_error, $error)}]
+  }
+  puts [format "clock eco: %d changed nets now clock their registers up to %.1f ps early at SS"     [dict size $::eco_clock_error] $worst_error]
 }

@@ -41,15 +41,28 @@ global_route -start_incremental
 # Move registers between clock leaf nets
 # The incremental global route follows the nets that change. The constraints
 # are read again, so that the port budgets count from the new mean arrival.
+set ::eco_changed_clock_nets {}
+set ::eco_clock_error [dict create]
 if {[info exists ::env(LTM_CLOCK_ECO_WINDOW)]} {
   source $::env(LTM_ROOT)/flow/clock_eco.tcl
   eco_read_sdc
 }
 
+
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Clock the registers that still miss setup later, where the paths that
+# start at them allow it, and repair setup again on the new clocks
+if {[info exists ::env(LTM_SKEW_BUFFER)]} {
+  source $::env(LTM_ROOT)/flow/useful_skew.tcl
+  eco_read_sdc
+  if {$skew_count > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  }
+}
 
 # Repair hold with tighter checks where the functional constraints are loose
 # LTM_ECO_INPUT_HOLD_MIN: the shift mode gives the inputs a shorter outside
@@ -74,10 +87,44 @@ if {[info exists ::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY)]} {
   puts "eco: hold uncertainty of $::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY) ps at [llength $block_clocks] block clock pins"
   set_clock_uncertainty -hold $::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY) $block_clocks
 }
+# LTM_ECO_MOVED_HOLD_UNCERTAINTY: the clock nets that the moves and the
+# useful skew changed have no extracted wires in this session, so their
+# registers are clocked earlier here than once routed, and hold into them
+# reads better than it is. In lane-eco-1 it read up to 25 ps better than at
+# sign-off (-14.7 ps at FF on scan links there, after a 10 ps margin). Hold
+# checks at those registers take the SDC's uncertainty
+# (LTM_ECO_HOLD_UNCERTAINTY), the most that their net's registers moved
+# early at SS (::eco_clock_error), and LTM_ECO_MOVED_HOLD_UNCERTAINTY more.
+set moved_clocks {}
+if {[info exists ::env(LTM_ECO_MOVED_HOLD_UNCERTAINTY)]} {
+  set seen [dict create]
+  set by_value [dict create]
+  foreach net $::eco_changed_clock_nets {
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set error [expr {[dict exists $::eco_clock_error [$net getName]] ? [dict get $::eco_clock_error [$net getName]] : 0.0}]
+    set value [expr {round($::env(LTM_ECO_HOLD_UNCERTAINTY) + $error + $::env(LTM_ECO_MOVED_HOLD_UNCERTAINTY))}]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![clock_eco::is_register $inst]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
+      lappend moved_clocks $pin
+      dict lappend by_value $value $pin
+    }
+  }
+  dict for {value pins} $by_value {
+    puts "eco: hold uncertainty of $value ps at [llength $pins] register clock pins"
+    set_clock_uncertainty -hold $value $pins
+  }
+  puts "eco: [llength $moved_clocks] register clock pins on [dict size $seen] changed clock nets"
+}
 report_worst_slack -min -digits 1
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 if {[info exists block_clocks]} {
   unset_clock_uncertainty -hold $block_clocks
+}
+if {[llength $moved_clocks] > 0} {
+  unset_clock_uncertainty -hold $moved_clocks
 }
 eco_read_sdc
 set changed 0

@@ -16,11 +16,30 @@ export LTM_CLOCK_ECO_REACH = 30
 export LTM_CLOCK_ECO_FANOUT = 24
 export LTM_CLOCK_ECO_SLEW = 65
 
-# Hold on the inputs
-# The shift mode gives the inputs no outside delay for hold, and the
-# functional mode 25 ps. Repairing against none serves both modes; in
-# lane-route-2 the shift mode missed hold by up to 24 ps on 102 endpoints.
-export LTM_ECO_INPUT_HOLD_MIN = 0
+# Clock leaf targets
+# A move adds a sink to its target net, whose slew the repair then reads
+# without wires. In lane-eco-1, with targets up to 65 ps at SS, 7 clock pins
+# came out at up to 69.2 ps of slew at TT against sign-off's 60. A target
+# now needs 10 ps of room.
+export LTM_CLOCK_ECO_TARGET_SLEW = 55
 
-# Detailed routing of the ECO
-export DETAILED_ROUTE_END_ITERATION = 10
+# Useful skew
+# In lane-eco-1 setup missed by up to 35.2 ps at SS on 67 endpoints, the
+# read of a u_splat SRAM into u_finisher.row_blur1, which repair does not
+# shorten. Registers that still miss setup after the ECO's repair, and
+# whose own paths have slack, are clocked later by a buffer of their own on
+# their leaf net (flow/useful_skew.tcl), by the shortfall and 10 ps, at most
+# 60 ps. On the lane's clock tree database a BUFx4 stage added 26 ps at SS.
+export LTM_SKEW_BUFFER = BUFx4_ASAP7_75t_L
+export LTM_SKEW_MARGIN = 10
+export LTM_SKEW_MOST = 60
+export LTM_SKEW_STEP = 26
+
+# Hold at changed clock nets
+# The moved clock nets have no extracted wires in the ECO's session, and
+# hold into their registers read up to 25 ps better there than at sign-off
+# in lane-eco-1. Hold checks at those registers take the SDC's 8 ps, the
+# most that the net's registers were clocked early by the change at SS, and
+# 5 ps for the wire that a moved register adds (flow/eco.tcl).
+export LTM_ECO_HOLD_UNCERTAINTY = 8
+export LTM_ECO_MOVED_HOLD_UNCERTAINTY = 5

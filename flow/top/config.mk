@@ -35,6 +35,12 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export LTM_SCAN_EN_FREE = 1
 
+# Electrical margin
+# Repair keeps slews 15% under the library limit of 0.32 ns, as in the lane.
+# top-route-6 read up to 0.342 ns at SS on four pins behind buffers that
+# placement's repair had left just under the limit (place2307/A).
+export SLEW_MARGIN = 15
+
 # Floorplan
 include $(LTM_ROOT)/flow/top/floorplan.mk
 
