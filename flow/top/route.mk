@@ -15,10 +15,15 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # placed. On the first routed lane's views, eleven BUFx6f put the top's core
 # flops at a mean of 552 ps at SS (lanes about 620 with their own trees), and
 # 27 behind the register-clock multiplexer put the register block at 684 ps
-# (runs record of the top clock tree).
+# (runs record of the top clock tree). On lane-eco-1's views (top-route-6)
+# eleven left the top's flops at 466.5 ps, 128.5 ps short of the plan's
+# 595 ps. In shift mode the inputs' hold counts from that mean, so the scan
+# inputs into the lanes and the register block (about 725 ps) took long hold
+# chains: sixteen HB1xp67 from scan_in[17]. A BUFx6f stage driving the
+# next adds 17.1 ps at SS (18 with the 5% derate), so seven more stages.
 export LTM_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export LTM_PAD_BUFFER = BUFx6f_ASAP7_75t_L
-export LTM_PAD_STAGES = 11
+export LTM_PAD_STAGES = 18
 export LTM_REG_PAD_STAGES = 27
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clk_nets {clock_pad_root reg_clock_root}
 
