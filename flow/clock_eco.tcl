@@ -191,13 +191,13 @@ foreach entry $registers {
 puts [format "clock eco: %d registers to move; before, %d clock pins over %.0f ps of slew and the worst port register %.1f ps from the mean" \
   [llength $moves] $slow $clock_eco_slew $worst_before]
 
-# The nets that lose or gain a sink are listed in ::eco_changed_clock_nets
+# The nets that lose or gain a sink are listed in ::eco_changed_clock_nets,
+# and the moved registers in ::eco_moved_registers
 if {!$clock_eco_dry} {
-  set moved [dict create]
   foreach move $moves {
     lassign $move term target_net
     lappend ::eco_changed_clock_nets [$term getNet] $target_net
-    dict set moved [[$term getInst] getName] 1
+    dict set ::eco_moved_registers [[$term getInst] getName] 1
     $term disconnect
     $term connect $target_net
   }
@@ -220,7 +220,7 @@ if {!$clock_eco_dry && [llength $moves] > 0} {
     set error 0.0
     foreach term [$net getITerms] {
       set name [[$term getInst] getName]
-      if {![$term isInputSignal] || [dict exists $moved $name] || ![dict exists $before $name]} continue
+      if {![$term isInputSignal] || [dict exists $::eco_moved_registers $name] || ![dict exists $before $name]} continue
       set now [clock_eco::arrival [sta::find_pin "$name/[[$term getMTerm] getName]"]]
       if {$now eq ""} continue
       set error [expr {max($error, [dict get $before $name] - $now)}]

@@ -43,6 +43,7 @@ global_route -start_incremental
 # are read again, so that the port budgets count from the new mean arrival.
 set ::eco_changed_clock_nets {}
 set ::eco_clock_error [dict create]
+set ::eco_moved_registers [dict create]
 if {[info exists ::env(LTM_CLOCK_ECO_WINDOW)]} {
   source $::env(LTM_ROOT)/flow/clock_eco.tcl
   eco_read_sdc
@@ -94,7 +95,9 @@ if {[info exists ::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY)]} {
 # sign-off (-14.7 ps at FF on scan links there, after a 10 ps margin). Hold
 # checks at those registers take the SDC's uncertainty
 # (LTM_ECO_HOLD_UNCERTAINTY), the most that their net's registers moved
-# early at SS (::eco_clock_error), and LTM_ECO_MOVED_HOLD_UNCERTAINTY more.
+# early at SS (::eco_clock_error), and LTM_ECO_CHANGED_HOLD_UNCERTAINTY
+# more. A moved register's new branch of its net is missing altogether, so
+# it takes LTM_ECO_MOVED_HOLD_UNCERTAINTY in place of the last.
 set moved_clocks {}
 if {[info exists ::env(LTM_ECO_MOVED_HOLD_UNCERTAINTY)]} {
   set seen [dict create]
@@ -103,11 +106,12 @@ if {[info exists ::env(LTM_ECO_MOVED_HOLD_UNCERTAINTY)]} {
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     set error [expr {[dict exists $::eco_clock_error [$net getName]] ? [dict get $::eco_clock_error [$net getName]] : 0.0}]
-    set value [expr {round($::env(LTM_ECO_HOLD_UNCERTAINTY) + $error + $::env(LTM_ECO_MOVED_HOLD_UNCERTAINTY))}]
     foreach term [$net getITerms] {
       set inst [$term getInst]
       if {![$term isInputSignal] || ![clock_eco::is_register $inst]} continue
       set pin [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
+      set extra [expr {[dict exists $::eco_moved_registers [$inst getName]] ? $::env(LTM_ECO_MOVED_HOLD_UNCERTAINTY) : $::env(LTM_ECO_CHANGED_HOLD_UNCERTAINTY)}]
+      set value [expr {round($::env(LTM_ECO_HOLD_UNCERTAINTY) + $error + $extra)}]
       lappend moved_clocks $pin
       dict lappend by_value $value $pin
     }

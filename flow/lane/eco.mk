@@ -36,10 +36,14 @@ export LTM_SKEW_MOST = 60
 export LTM_SKEW_STEP = 26
 
 # Hold at changed clock nets
-# The moved clock nets have no extracted wires in the ECO's session, and
-# hold into their registers read up to 25 ps better there than at sign-off
-# in lane-eco-1. Hold checks at those registers take the SDC's 8 ps, the
-# most that the net's registers were clocked early by the change at SS, and
-# 5 ps for the wire that a moved register adds (flow/eco.tcl).
+# The changed clock nets have no extracted wires in the ECO's session. In
+# lane-eco-1, hold read up to 25 ps better there than at sign-off (-14.7 ps
+# at FF after a 10 ps margin, on scan links between moved registers). On
+# the same routed database the registers that stay on a changed net were
+# clocked at most 2.2 ps early by the change, so the error sits at the moved
+# registers, whose new branch has no wire. Hold checks take the SDC's 8 ps,
+# that measured error, and 5 ps more on a changed net or 20 ps more at a
+# moved register (flow/eco.tcl).
 export LTM_ECO_HOLD_UNCERTAINTY = 8
-export LTM_ECO_MOVED_HOLD_UNCERTAINTY = 5
+export LTM_ECO_CHANGED_HOLD_UNCERTAINTY = 5
+export LTM_ECO_MOVED_HOLD_UNCERTAINTY = 20
