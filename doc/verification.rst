@@ -399,8 +399,13 @@ shift  ``constraints/ltm_top.shift.sdc``    SS, FF
 The check fails when the worst setup or hold slack of any session is
 negative (``--limit-ps`` sets a margin below 0), or when a driver with a load
 has no parasitics. Drivers whose net is only partly annotated are counted in
-the table but not judged. Each session leaves its log, the five worst paths of
-each check (``paths.rpt``) and the annotation report in its own folder.
+the table but not judged. A second table gives each session's worst setup
+and hold slack on the paths that start and end at registers, with the
+endpoint, because the port budgets of the flat session differ from the top's
+own (see below); those figures are shown and judged with the rest, and a
+session that does not give them fails. Each session leaves its log, the
+five worst paths of each check (``paths.rpt``) and the annotation report in
+its own folder.
 
 Note these points when you read the results:
 

@@ -68,6 +68,7 @@ def main():
     # Judge each session
     failures = []
     rows = []
+    internal = []
     for (mode, corner), (status, text) in zip(sessions, results):
         for line in text.splitlines():
             if line.startswith("flat: error"):
@@ -92,11 +93,21 @@ def main():
                 failures.append(f"{mode} {corner}: no {check} path was timed")
             elif slack < threshold:
                 failures.append(f"{mode} {corner}: {check} slack {slack:.1f} ps below {threshold:.1f} ps")
+            inside = re.search(rf"^FLAT registers {check} (\S+) (\S+)", text, re.M)
+            if not inside:
+                failures.append(f"{mode} {corner}: no {check} slack between registers in the log")
+            else:
+                internal.append((mode, corner, check, float(inside.group(1)), inside.group(2)))
 
     # Print the table
     print(f"{'mode':6} {'corner':6} {'check':6} {'WNS ps':>10} {'TNS ps':>14} {'failing':>8} {'partial nets':>12}")
     for mode, corner, check, slack, total, count, partial in rows:
         print(f"{mode:6} {corner:6} {check:6} {slack:10.1f} {total:14.1f} {count:8d} {partial:>12}")
+
+    print("paths that neither start nor end at a port (shown, judged with the rest):")
+    print(f"{'mode':6} {'corner':6} {'check':6} {'WNS ps':>10} endpoint")
+    for mode, corner, check, slack, endpoint in internal:
+        print(f"{mode:6} {corner:6} {check:6} {slack:10.1f} {endpoint}")
 
     for failure in failures:
         print(f"flat_timing: {failure}")

@@ -48,6 +48,21 @@ if {[catch {
     puts [format "FLAT slack %s %.1f %.1f %d" $check $slack $total $failing]
   }
 
+  # Report the worst slack between registers
+  # The port budgets in this session count from the mean arrival over the
+  # lanes' registers too, which the top's own constraints do not see, so the
+  # paths that neither start nor end at a port are reported apart.
+  set registers [all_registers]
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -from $registers -to $registers -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      error "no $check path between registers"
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    set endpoint [get_full_name [get_property [lindex $ends 0] endpoint]]
+    puts [format "FLAT registers %s %.1f %s" $check $slack $endpoint]
+  }
+
 } message]} {
   puts "flat: error: $message"
   exit 1
