@@ -321,3 +321,91 @@ with the figures of the table above. The own checks on its layout pass
 again: hold buffers 7.37% of the logic cell area, SLVT 2.48% of 88,743
 cells, utilization 55.82% of the outline, and every channel within its
 width.
+
+lane-eco-2: reset-reached port registers, useful skew, hold at moved clocks
+---------------------------------------------------------------------------
+
+lane-eco-2 was built from the committed files on a new machine (``make
+-j2 lane-route top-synth``, then ``make -j2 top-final``, 8 threads a stage).
+Up to the detailed router it is lane-route-2 again (the router's database
+began the ECO at the same -36.4 ps and 5 markers). The ECO stage changed in
+four ways, each from a finding of lane-eco-1:
+
+* ``flow/clock_eco.tcl`` walks the reset's cone too when it finds the port
+  registers, as ``flow/port_clock.tcl`` does at the tree stage. It now
+  counts 483, against sign-off's 491 (240 before).
+* A register moves only to a leaf net with under 55 ps of slew at SS, which
+  leaves 10 ps for the sinks that the moves add.
+* Registers that still miss setup after the ECO's repair are clocked later
+  by BUFx4 stages of their own on their leaf net, where the paths that
+  start at them have the slack (``flow/useful_skew.tcl``), and setup is
+  repaired again.
+* Hold checks at the registers of changed clock nets take more uncertainty:
+  the SDC's 8 ps, the most that the net's other registers were clocked
+  early by the change (measured in the session), and 5 ps, or 20 ps at a
+  moved register.
+
+The ECO's log::
+
+    eco: before repair
+    worst slack max -36.4
+    worst slack min -2.1
+    clock eco: 10807 registers, mean arrival 411.9 ps at SS, 1320 nets to move to, 483 port registers
+    clock eco: 288 registers to move; before, 31 clock pins over 65 ps of slew and the worst port register 76.7 ps from the mean
+    clock eco: 122 changed nets now clock their registers up to 2.2 ps early at SS
+    useful skew: 2 registers miss setup; 2 leaf nets hold registers that can be clocked later
+    useful skew: 1 registers on clknet_leaf_18_u_finisher.datapath_clk clocked 25.2 ps later through 1 buffers (wanted 27.3 ps, allowed 60.0 ps); the net's other registers 0.3 ps early
+    useful skew: 1 registers on clknet_leaf_17_u_finisher.datapath_clk clocked 25.1 ps later through 1 buffers (wanted 15.9 ps, allowed 60.0 ps); the net's other registers 0.4 ps early
+    eco: hold uncertainty of 28 ps at 282 register clock pins
+    eco: 902 register clock pins on 126 changed clock nets
+    [INFO RSZ-0046] Found 1029 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 538 hold buffers.
+    eco: 1286 cells added or resized
+    worst slack max 0.1
+    worst slack min 10.0
+
+The registers that stay on a changed net were clocked only 2.2 ps early,
+so the hold error of lane-eco-1 lay at the moved registers themselves,
+whose new branch has no wire in the session. The detailed router then
+routed every signal net again in 69 minutes and ended with 0 markers. The
+flow's final report (both corners loaded, ``scan_en`` free) reads WNS
+-42.3 ps, on ``scan_en`` into a clock gate's test enable, a path that
+sign-off times only in shift mode at 10 ns.
+
+A whole sign-off run (``signoff run signoff/ltm_lane.toml --record -j 4``):
+
+=============  =======  ===================================================
+group          result   figure or cause
+=============  =======  ===================================================
+slack          OPEN     setup -14.6 ps at SS (40 of 23,406 endpoints:
+                        34 at u_splat SRAM inputs, 31 of them
+                        ``u_finisher.fin_own`` into bank 7's
+                        ``wmask_in``; the SRAM read into
+                        ``row_blur1[25]`` at -11.9 ps, was -35.2 ps on
+                        67 endpoints); hold -6.7 ps at SS,
+                        -4.9 ps at TT, -3.1 ps at FF in functional mode
+                        (1 to 4 endpoints, scan links such as
+                        ``u_slicer.u_west_server.hold[45]`` into
+                        ``u_slicer.left[237]/SI``), and in shift mode
+                        -15.0 ps at FF on 60 endpoints, the inputs
+                        (``px_in_data[15]`` into ``u_ingress.in_data[15]``)
+clocks         OPEN     port registers up to 57.2 ps from the mean at SS,
+                        90 of 491 over 47 ps (was 60.7 ps, 74), and 48.0 ps
+                        at TT (14); every clock pin within 60 ps of slew
+                        at TT (was 7 pins up to 69.2 ps)
+=============  =======  ===================================================
+
+What this run taught:
+
+* The moved registers arrive later than the ECO's session reads, by up to
+  tens of ps: ``u_exchange.rx_e_data[4]``, a moved port register, sits at
+  469.4 ps against a mean of 412.2 ps. The ECO chose its net by the driver's
+  arrival, with no wire to the register. The same error moves the inputs'
+  hold in shift mode at FF. Choosing a target by the driver's arrival plus
+  an estimate of the branch, or making the moves at the tree stage where
+  routing and extraction see them, is the next step; neither was run.
+* Useful skew moved the two ``row_blur1`` registers that still missed in
+  the ECO's session by 25 ps; sign-off reads ``row_blur1[25]`` at -11.9 ps,
+  so the session read that path about 22 ps better than sign-off does. The
+  write mask of u_splat bank 7 from ``u_finisher.fin_own`` is the new worst
+  setup path; the ECO's session read no setup miss there.
