@@ -46,7 +46,9 @@ top-route-5            sign-off      -139.9    not read     -21.3   0         0 
 top-route-6            routed, ECO   -17.8     -0.02        n/a     0         0      333 hold buffers
 top-route-6            sign-off      +32.9     0            +7.5    0         0      no drc, gatesim
 lane-eco-2             ECO, routed   -42.3     -0.50        n/a     0         0      1,286 cells changed
-lane-eco-2             sign-off      -14.6     not read     -15.0   0         n/a    both modes, 3 corners
+lane-eco-2             sign-off      -14.6     not read     -15.0   0         0      both modes, 3 corners
+top-route-7            routed, ECO   -221.4    -0.93        n/a     0         0      scan_en free in flow
+top-route-7            sign-off      +6.4      0            -17.4   0         n/a    no drc; shift hold
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:

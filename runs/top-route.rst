@@ -269,4 +269,47 @@ listed paths all from or to ports; core clock skew 676.1 ps at SS against
 the top's logic cell area, over the 10% bar (7.37% in top-route-4, where the
 ECO used HB1xp67); SLVT 0.20% of 20,500 cells; channels pass.
 
+top-route-7: the top's flops padded to the plan's insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-route-7 was built on a new machine from the committed files, on
+lane-eco-2's views, with two changes: the top's core-clock sinks take 18
+BUFx6f pad stages in place of 11, since top-route-6 left them at 466.5 ps
+against the plan's 595 ps and a stage adds about 18 ps at SS, and repair
+keeps slews 15% under the library limit, as in the lane.
+
+The tree stage's hold repair found 1,396 endpoints and inserted 1,344 hold
+buffers. The ECO stage began at setup -228.1 ps and hold -7.8 ps, found 610
+hold endpoints and inserted 137 hold buffers (1,372 and 333 in
+top-route-6), again with one endpoint left (RSZ-0064), and changed 188
+cells; the detailed router routed 17,120 nets again in 16.5 minutes and
+ended without markers. The flow's final report reads WNS -221.4 ps, on
+``scan_en`` into ``u_lane1``: the flow leaves ``scan_en`` free in its one
+functional constraint file, and the later lane flops make that path
+longer. Sign-off holds ``scan_en`` at 0 in functional mode and times it at
+10 ns in shift mode.
+
+A run of the layout and timing groups with gate-level simulation
+(``signoff run signoff/ltm_top.toml --only lock,size,equiv,rtl,structure,
+crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,
+gatesim -j 12``; drc, bench, coverage and mutants left out for time) passed
+20 groups, gatesim (22 of 22), clocks, macros, routing and lvs among them,
+and ended SIGNOFF FAIL on:
+
+* slack: hold in shift mode at FF, -17.4 ps on 9 endpoints from the
+  register block into ``u_cfg_bcast`` (``u_regs.commit_pending`` into
+  ``u_cfg_bcast.ack_request``). The flow repairs hold on the functional
+  constraints only, and the later core flops moved these captures later.
+  Setup is met at +6.4 ps (SS, functional) and functional hold at +9.8 ps
+  (FF). A row for it is now in the pending list.
+* electrical (open): one pin over 0.32 ns at SS, 0.3445 ns at
+  ``place2452/A`` (four in top-route-6).
+* levels (open): the lane's run is OPEN.
+
+The core clock's mean arrival at the top's registers is now 600.0 ps at SS
+(functional) and the register clock's 705.9 ps, against the plan's 595 and
+714 ps. Power 632.5 mW, static IR drop 1.50%, wire length 157,303 um,
+17,238 placed cells.
+
 .. image:: ltm_top_route.png

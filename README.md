@@ -11,19 +11,19 @@ between lanes and the spine's register stations. The target is ASAP7 at
 1.06 GHz (943 ps at SS), with the lane ``ltm_lane`` hardened once and placed
 four times in ``ltm_top``.
 
-![Routed top (top-route-6)](runs/ltm_top_route.png)
+![Routed top (top-route-7)](runs/ltm_top_route.png)
 
 The design is not signed off. The RTL is frozen (runs record RTL freeze).
 Both levels are routed to GDS from the frozen RTL. The lane was routed in
-lane-route-2 and mended by a routed-database ECO in lane-eco-1; its whole
+lane-route-2 and mended by a routed-database ECO in lane-eco-2; its whole
 sign-off run ends SIGNOFF OPEN with 25 groups passed and slack and clocks
-open, each with a
-row in `signoff/pending`. The top, with four copies of lane-eco-1, was
-routed in top-route-6. A run of its layout and timing groups (drc,
-gatesim, bench, coverage and mutants left out) meets setup and hold in both
-modes at every corner and leaves electrical (slews on four pins) and levels
-(the lane's OPEN run) open; the last whole top run, on top-route-4, is in
-the runs' records.
+open, each with a row in `signoff/pending`. The top, with four copies of
+lane-eco-2, was routed in top-route-7. A run of its layout and timing
+groups with gate-level simulation (drc, bench, coverage and mutants left
+out) meets setup in both modes and hold in functional mode at every
+corner, misses hold in shift mode at FF by 17.4 ps on 9 endpoints, and
+leaves electrical (slew on one pin) and levels (the lane's OPEN run) open;
+the last whole top run, on top-route-4, is in the runs' records.
 
 ## Targets and measured results
 
@@ -35,11 +35,11 @@ the runs' records.
 | mutants | 26 of 30, 14 of 20 in control | lane passes both; top 26 of 30, 17 of 20 | `--only mutants` |
 | no unknown control output after reset | none | 0 cycles in three release orders | `tests/xcheck.sh` |
 | placement gate | WNS no worse than -47 ps | lane -18.5 ps, top +129.7 ps | lane-route-2, top-route-4 |
-| setup at SS, routed | slack not negative | lane -35.2 ps (67 of 23,406 endpoints); top +32.9 ps | sign-off of lane-eco-1 and top-route-6 |
-| hold, routed | slack not negative | lane -5.9 ps at SS, -9.4 ps at TT, -14.7 ps at FF; top +7.5 ps at FF | sign-off of lane-eco-1 and top-route-6 |
+| setup at SS, routed | slack not negative | lane -14.6 ps (40 of 23,406 endpoints); top +6.4 ps | sign-off of lane-eco-2 and top-route-7 |
+| hold, routed | slack not negative | lane -6.7 ps at SS, -4.9 ps at TT, -3.1 ps at FF (functional), -15.0 ps at FF (shift); top +9.8 ps at FF (functional), -17.4 ps at FF (shift) | sign-off of lane-eco-2 and top-route-7 |
 | flat timing of the assembly | slack not negative | setup -147.1 ps at SS and hold -44.4 ps at FF, the worst listed paths all at ports | own check, top-route-6 with lane-eco-1 |
-| gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-1 and top-route-5 |
-| routing and LVS | no marker, no short | both levels clean, LVS passes | sign-off of lane-eco-1 and top-route-6 |
+| gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-2 and top-route-7 |
+| routing and LVS | no marker, no short | both levels clean, LVS passes | sign-off of lane-eco-2 and top-route-7 |
 | cells, lane | 26,000 planned, 52,000 ceiling | 72,106 after synthesis | lane-route-2 |
 | cells, top's own logic | 10,000 planned | 15,995 after synthesis | top-route-4 |
 | SRAM macros | 80 | 80 (20 a lane) | lane-route-2 |
@@ -48,11 +48,11 @@ the runs' records.
 | plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check |
 | scan chains | 4 a lane, 2 in the top | lane 4 of 2,701 or 2,702 flops; top 2,094 and 1,131; all 18 shift | scan stage, `make scan-shift` |
 | insertion delay, skew | 595 / 714 ps, 100 ps | register clock 724 ps, skew 11.8 ps; core clock skew 676 ps (lanes 531 to 720, top flops 467, divider 44) | own check, top-route-6 |
-| port register skew (lane) | 5% of the period | 60.7 ps against 47 ps (74 of 491 registers) | sign-off of lane-eco-1 |
+| port register skew (lane) | 5% of the period | 57.2 ps against 47 ps (90 of 491 registers) | sign-off of lane-eco-2 |
 | hold buffers | under 10% of cell area | lane 7.37% (lane-eco-1), top 11.82% (top-route-6) | own check |
 | SLVT share | at most 25% | lane 2.48% (lane-eco-1), top 0.20% (top-route-6) | own check |
 | static IR drop | 1.5% a level | passes at both levels | sign-off |
-| power | none | lane 155.8 mW, top 632.4 mW | sign-off of lane-eco-1 and top-route-6 |
+| power | none | lane 155.8 mW, top 632.5 mW | sign-off of lane-eco-2 and top-route-7 |
 
 ## Layout
 
@@ -118,19 +118,22 @@ lane's routed-database ECO, and gate-level simulation of both levels' netlists.
 
 Open, each with its figure in `signoff/pending`:
 
-* Lane timing (lane-eco-1): setup -35.2 ps at SS on 67 endpoints, an SRAM
-  read of the splat unit into the finisher's row blur, which repair does
-  not shorten; hold -5.9 to -14.7 ps on scan links next to registers whose
-  clock pins the ECO moved, since its repair timed the moved clock nets
-  without wires.
-* Lane clocks: port registers up to 60.7 ps from the mean arrival at SS
-  (74 of 491), and 7 clock pins with up to 69.2 ps of slew at TT. The clock
-  moves belong in the clock tree stage, where routing and extraction see
-  them.
-* Top slews (top-route-6): four pins over 0.32 ns at SS, up to 0.342 ns.
-* Top hold buffers (top-route-6): 11.82% of the logic cell area, since the
-  top's ECO repairs hold with ordinary buffers.
-  drc and gate-level simulation were not run on top-route-6.
+* Lane timing (lane-eco-2): setup -14.6 ps at SS on 40 endpoints, most of
+  them from the finisher into the write mask of one splat SRAM, and the
+  SRAM read into the finisher's row blur at -11.9 ps after useful skew;
+  hold -3.1 to -6.7 ps on a few scan links in functional mode and -15.0 ps
+  at FF on 60 inputs in shift mode. The ECO's session reads a moved
+  register's clock without the wire of its new branch.
+* Lane clocks (lane-eco-2): port registers up to 57.2 ps from the mean
+  arrival at SS (90 of 491) for the same reason; clock slew now passes.
+  The clock moves belong in the clock tree stage, where routing and
+  extraction see them.
+* Top hold in shift mode (top-route-7): -17.4 ps at FF on 9 paths from the
+  register block into the configuration broadcast; the flow repairs hold on
+  the functional constraints only.
+* Top slew (top-route-7): one pin at 0.3445 ns against 0.32 ns at SS.
+* Top hold buffers: see the table.
+  drc, bench, coverage and mutants were not run on top-route-7.
 * The core clock's insertion window and skew across partitions: the lanes'
   own trees spread 190 ps, and the top's flops sit about 100 ps before the
   lanes' mean.
