@@ -117,7 +117,11 @@ test or run that covers it. A row whose test has not yet landed says so.
        hold at FF misses by 1.3 ps in the lane alone. After the lane's
        routed-database ECO (lane-eco-1, 888 more hold buffers) the check
        passes at 7.37% and hold at FF misses by 14.7 ps on scan links next
-       to moved clock pins; the top's check fails at 11.82% (top-route-6)
+       to moved clock pins; the top's check fails at 11.82% (top-route-6).
+       In lane-eco-2 (538 ECO hold buffers) the lane's check passes at
+       7.55% and functional hold at FF misses by 3.1 ps; with the top's
+       flops padded to the plan's insertion (top-route-7) the top's check
+       passes at 3.74%
    * - R13
      - The later register-clock insertion makes every core-to-register path
        hold-critical, and lane clocks run late against padded stations.
@@ -129,8 +133,11 @@ test or run that covers it. A row whose test has not yet landed says so.
        top's exchange stations into the lanes, so the finding stands open.
        With top-route-6 and lane-eco-1 the flat hold misses reach 44.4 ps
        at FF, and the worst listed paths all end at output ports.
-       The top's own sign-off meets hold in both modes. The register
-       clock sits at 699 ps against the core flops' 502 ps at SS
+       With top-route-7 and lane-eco-2 (top flops at 600 ps, register
+       clock at 706 ps at SS) flat timing misses functional hold by 3.1 ps
+       at FF inside the lanes, as the lane alone does, and shift-mode hold
+       by 17.4 ps at FF from the register block into ``u_cfg_bcast``, as
+       the top's own sign-off does; the finding stands open
    * - S1
      - The AXI4-Lite inputs are launched by the master's core-clock flops
        at the core insertion delay but captured at the later register-clock

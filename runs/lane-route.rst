@@ -409,3 +409,7 @@ What this run taught:
   so the session read that path about 22 ps better than sign-off does. The
   write mask of u_splat bank 7 from ``u_finisher.fin_own`` is the new worst
   setup path; the ECO's session read no setup miss there.
+
+The own checks on lane-eco-2's layout pass: hold buffers 7.55% of the logic
+cell area (14,945 cells), SLVT 2.47% of 89,126 cells, utilization 55.88% of
+the outline, and every channel within its width.

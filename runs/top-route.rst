@@ -312,4 +312,21 @@ The core clock's mean arrival at the top's registers is now 600.0 ps at SS
 714 ps. Power 632.5 mW, static IR drop 1.50%, wire length 157,303 um,
 17,238 placed cells.
 
+The own checks on top-route-7 with lane-eco-2 (``make -k
+post-layout-checks``):
+
+* flat timing fails: setup -14.6 ps at SS (the lane's bank 7 write mask),
+  hold -6.7 ps at SS and -3.1 ps at FF in functional mode (inside the
+  lanes) and -17.4 ps at FF in shift mode (``u_cfg_bcast.ack_request``).
+  The worst paths between registers, now reported apart, are the same
+  ones, so the port-path misses of top-route-6 (-147.1 ps, -44.4 ps) are
+  gone and no miss is left that the two levels' own runs do not show.
+* clock insertion fails: core clock mean 598.4 ps at SS, skew 654.5 ps
+  (the divider at 45.9 ps to lane SRAM clocks at 700.4 ps), 11,078 sinks
+  outside 545 to 645 ps; register clock 705.9 ps, skew 10.5 ps, passes.
+* hold buffers pass: 3.74% of the top's logic cell area (1,547 cells; was
+  11.82%), and 7.55% in the lane.
+* SLVT share (top 0.44%, lane 2.47%), utilization (lane 55.88%) and every
+  channel pass.
+
 .. image:: ltm_top_route.png

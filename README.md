@@ -37,20 +37,20 @@ the last whole top run, on top-route-4, is in the runs' records.
 | placement gate | WNS no worse than -47 ps | lane -18.5 ps, top +129.7 ps | lane-route-2, top-route-4 |
 | setup at SS, routed | slack not negative | lane -14.6 ps (40 of 23,406 endpoints); top +6.4 ps | sign-off of lane-eco-2 and top-route-7 |
 | hold, routed | slack not negative | lane -6.7 ps at SS, -4.9 ps at TT, -3.1 ps at FF (functional), -15.0 ps at FF (shift); top +9.8 ps at FF (functional), -17.4 ps at FF (shift) | sign-off of lane-eco-2 and top-route-7 |
-| flat timing of the assembly | slack not negative | setup -147.1 ps at SS and hold -44.4 ps at FF, the worst listed paths all at ports | own check, top-route-6 with lane-eco-1 |
+| flat timing of the assembly | slack not negative | setup -14.6 ps at SS, hold -6.7 ps at SS (functional) and -17.4 ps at FF (shift), the same paths as the levels' own sign-off | own check, top-route-7 with lane-eco-2 |
 | gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-2 and top-route-7 |
 | routing and LVS | no marker, no short | both levels clean, LVS passes | sign-off of lane-eco-2 and top-route-7 |
 | cells, lane | 26,000 planned, 52,000 ceiling | 72,106 after synthesis | lane-route-2 |
 | cells, top's own logic | 10,000 planned | 15,995 after synthesis | top-route-4 |
 | SRAM macros | 80 | 80 (20 a lane) | lane-route-2 |
-| lane utilization | 54% | 52.3% after scan, 55.82% routed (own check passes) | lane-eco-1 |
+| lane utilization | 54% | 52.3% after scan, 55.88% routed (own check passes) | lane-eco-2 |
 | lane outline | 1.5 times as tall as wide | 158.544 x 237.6 um | floorplan check |
 | plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check |
 | scan chains | 4 a lane, 2 in the top | lane 4 of 2,701 or 2,702 flops; top 2,094 and 1,131; all 18 shift | scan stage, `make scan-shift` |
-| insertion delay, skew | 595 / 714 ps, 100 ps | register clock 724 ps, skew 11.8 ps; core clock skew 676 ps (lanes 531 to 720, top flops 467, divider 44) | own check, top-route-6 |
+| insertion delay, skew | 595 / 714 ps, 100 ps | core clock mean 598.4 ps, skew 654.5 ps (divider 45.9 ps to lane SRAM clocks 700.4 ps); register clock 705.9 ps, skew 10.5 ps | own check, top-route-7 |
 | port register skew (lane) | 5% of the period | 57.2 ps against 47 ps (90 of 491 registers) | sign-off of lane-eco-2 |
-| hold buffers | under 10% of cell area | lane 7.37% (lane-eco-1), top 11.82% (top-route-6) | own check |
-| SLVT share | at most 25% | lane 2.48% (lane-eco-1), top 0.20% (top-route-6) | own check |
+| hold buffers | under 10% of cell area | lane 7.55% (lane-eco-2), top 3.74% (top-route-7) | own check |
+| SLVT share | at most 25% | lane 2.47% (lane-eco-2), top 0.44% (top-route-7) | own check |
 | static IR drop | 1.5% a level | passes at both levels | sign-off |
 | power | none | lane 155.8 mW, top 632.5 mW | sign-off of lane-eco-2 and top-route-7 |
 
@@ -132,13 +132,14 @@ Open, each with its figure in `signoff/pending`:
   register block into the configuration broadcast; the flow repairs hold on
   the functional constraints only.
 * Top slew (top-route-7): one pin at 0.3445 ns against 0.32 ns at SS.
-* Top hold buffers: see the table.
-  drc, bench, coverage and mutants were not run on top-route-7.
-* The core clock's insertion window and skew across partitions: the lanes'
-  own trees spread 190 ps, and the top's flops sit about 100 ps before the
-  lanes' mean.
-* Flat timing (top-route-6 with lane-eco-1): setup 147.1 ps and hold
-  44.4 ps short, on paths from and to ports whose budget in the flat
-  session counts from a mean arrival that includes the lanes' registers.
+* Not run on top-route-7: the top's drc (last passed on top-route-4) and
+  coverage (last run on top-route-5). Bench and mutants of both levels run
+  in CI on the RTL.
+* The core clock's insertion window and skew across partitions: the top's
+  flops now sit near the plan's mean, but the divider is clocked at the
+  port and the lanes' SRAM clocks reach 700 ps (skew 654.5 ps at SS).
+* Flat timing (top-route-7 with lane-eco-2): the misses are the levels' own
+  (the lane's setup and hold, the top's shift-mode hold); the port-path
+  misses of top-route-6 are gone.
 * The cell counts are far above the plan at both levels; BINS stays 8, as
   the requirements fix.
