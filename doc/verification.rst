@@ -579,3 +579,27 @@ is clocked at the port (47 ps) so that the register clock starts early, the
 lanes' own trees spread 190 ps, and the top's flops sit about 100 ps before
 the lanes' mean. The scan shift simulation ran on the netlists that the
 scan stage writes, before the clock tree, not on the routed netlists.
+
+On lane-eco-2 and top-route-7 (``make -k post-layout-checks`` on
+sign-off's final databases):
+
+==========================  ===================================  =======
+check                       lane-eco-2 and top-route-7           result
+==========================  ===================================  =======
+hold-buffer area, lane      14,945 buffers, 873.5 of 11,575.3    PASS
+                            um2, 7.55%
+hold-buffer area, top       1,547 buffers, 93.0 of 2,485.3 um2,  PASS
+                            3.74%
+SLVT share                  lane 2.47%, top 0.44%                PASS
+utilization, lane           55.88% of the outline                PASS
+channels                    lane 9, top 8 within their limits    PASS
+flat timing                 setup -14.6 ps at SS; hold -6.7 ps   FAIL
+                            at SS, -3.1 ps at FF (functional),
+                            -17.4 ps at FF (shift)
+clock insertion and skew    core mean 598.4 ps, skew 654.5 ps;   FAIL
+                            register clock skew 10.5 ps
+==========================  ===================================  =======
+
+The worst flat paths between registers are the worst flat paths overall:
+the lanes' own setup and hold misses and the top's shift-mode hold miss
+into ``u_cfg_bcast``. The scan shift simulation was not run again.
