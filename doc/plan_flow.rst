@@ -384,7 +384,8 @@ routed wires, reads the constraints on the propagated tree, and then:
    than 30 ps from the mean arrival goes to the nearby leaf whose driver comes
    nearest the mean. The port registers are those at the end of a port's
    logic cone, the reset's included;
-2. repairs slew and setup;
+2. repairs slew and setup, in the lane 15 ps above 0, since the nets that
+   the ECO adds are timed without wires;
 3. in the lane, clocks the registers that still miss setup later by a buffer
    of their own on their leaf net, one to three stages, where the paths that
    start at them have the slack (``flow/useful_skew.tcl``), and repairs setup
@@ -396,7 +397,11 @@ routed wires, reads the constraints on the propagated tree, and then:
    In the lane, hold on the inputs is repaired against an outside delay of
    0, which serves the shift mode too. At the top, hold checks at the lanes'
    clock pins take 6 ps more, for the difference between flat timing and
-   the lanes' timing views, and HB1xp67 is not used;
+   the lanes' timing views; hold checks from reg_clk to core_clk take 41 ps
+   in place of 8, since in the shift mode the register clock does not pass
+   the divider flop and comes 33 ps earlier at FF; slew is repaired 30%
+   under the limit, since the ECO's own routing lengthens some nets; and
+   HB1xp67 is not used;
 5. legalizes the new and resized cells alone, and routes every signal net
    again from the kept global route.
 

@@ -403,7 +403,10 @@ the table but not judged. A second table gives each session's worst setup
 and hold slack on the paths that start and end at registers, with the
 endpoint, because the port budgets of the flat session differ from the top's
 own (see below); those figures are shown and judged with the rest, and a
-session that does not give them fails. Each session leaves its log, the
+session that does not give them fails; this part was seen to fail on a copy
+of ``tests/flat_timing.tcl`` whose register line was misspelt (func at FF on
+top-route-7 and lane-eco-2: "no setup slack between registers in the log",
+and the same for hold). Each session leaves its log, the
 five worst paths of each check (``paths.rpt``) and the annotation report in
 its own folder.
 

@@ -52,8 +52,10 @@ if {[info exists ::env(LTM_CLOCK_ECO_WINDOW)]} {
 
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
+# LTM_ECO_SETUP_MARGIN: setup slack, in ps, that the repair aims for above 0
+set setup_margin [expr {[info exists ::env(LTM_ECO_SETUP_MARGIN)] ? $::env(LTM_ECO_SETUP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Clock the registers that still miss setup later, where the paths that
 # start at them allow it, and repair setup again on the new clocks
@@ -61,7 +63,7 @@ if {[info exists ::env(LTM_SKEW_BUFFER)]} {
   source $::env(LTM_ROOT)/flow/useful_skew.tcl
   eco_read_sdc
   if {$skew_count > 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   }
 }
 
@@ -87,6 +89,15 @@ if {[info exists ::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY)]} {
   }
   puts "eco: hold uncertainty of $::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY) ps at [llength $block_clocks] block clock pins"
   set_clock_uncertainty -hold $::env(LTM_ECO_BLOCK_HOLD_UNCERTAINTY) $block_clocks
+}
+# LTM_ECO_REG_HOLD_UNCERTAINTY: in the shift mode, clk reaches the register
+# clock's multiplexer directly and not through the divider flop, so the
+# registers of reg_clk are clocked earlier there than in the functional mode,
+# and hold from them into the registers of core_clk is tighter by that
+# difference. Hold checks from reg_clk to core_clk take it as uncertainty.
+if {[info exists ::env(LTM_ECO_REG_HOLD_UNCERTAINTY)]} {
+  puts "eco: hold uncertainty of $::env(LTM_ECO_REG_HOLD_UNCERTAINTY) ps from reg_clk to core_clk"
+  set_clock_uncertainty -hold -from [get_clocks reg_clk] -to [get_clocks core_clk] $::env(LTM_ECO_REG_HOLD_UNCERTAINTY)
 }
 # LTM_ECO_MOVED_HOLD_UNCERTAINTY: the clock nets that the moves and the
 # useful skew changed have no extracted wires in this session, so their
@@ -129,6 +140,9 @@ if {[info exists block_clocks]} {
 }
 if {[llength $moved_clocks] > 0} {
   unset_clock_uncertainty -hold $moved_clocks
+}
+if {[info exists ::env(LTM_ECO_REG_HOLD_UNCERTAINTY)]} {
+  unset_clock_uncertainty -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 }
 eco_read_sdc
 set changed 0

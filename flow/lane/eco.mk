@@ -23,6 +23,13 @@ export LTM_CLOCK_ECO_SLEW = 65
 # now needs 10 ps of room.
 export LTM_CLOCK_ECO_TARGET_SLEW = 55
 
+# Setup margin
+# In lane-eco-2 the ECO's repair ended at +0.1 ps of setup, and sign-off read
+# -14.6 ps at SS on the same paths (u_finisher.fin_own into the write mask of
+# u_splat bank 7), since the nets that the ECO adds are timed there without
+# wires. The repair aims 15 ps above 0.
+export LTM_ECO_SETUP_MARGIN = 15
+
 # Useful skew
 # In lane-eco-1 setup missed by up to 35.2 ps at SS on 67 endpoints, the
 # read of a u_splat SRAM into u_finisher.row_blur1, which repair does not
@@ -47,3 +54,11 @@ export LTM_SKEW_STEP = 26
 export LTM_ECO_HOLD_UNCERTAINTY = 8
 export LTM_ECO_CHANGED_HOLD_UNCERTAINTY = 5
 export LTM_ECO_MOVED_HOLD_UNCERTAINTY = 20
+
+# Hold on the inputs
+# The shift mode gives the inputs no outside delay for hold, and the
+# functional mode 25 ps. Repairing against none serves both modes. In
+# lane-route-2 the shift mode missed hold by up to 24 ps on 102 endpoints.
+# lane-eco-2 ran without this setting, and the shift mode missed hold at FF
+# by 15.0 ps on 60 inputs, where lane-eco-1 had met it.
+export LTM_ECO_INPUT_HOLD_MIN = 0
