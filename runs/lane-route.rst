@@ -413,3 +413,94 @@ What this run taught:
 The own checks on lane-eco-2's layout pass: hold buffers 7.55% of the logic
 cell area (14,945 cells), SLVT 2.47% of 89,126 cells, utilization 55.88% of
 the outline, and every channel within its width.
+
+lane-eco-3: shift-mode input hold, setup margin; studies of the clock moves
+---------------------------------------------------------------------------
+
+Reading lane-eco-2's settings against lane-eco-1's showed that the commit
+that brought lane-eco-2's changes had also dropped
+``LTM_ECO_INPUT_HOLD_MIN = 0`` from the lane's ECO settings, so lane-eco-2
+repaired input hold against the functional 25 ps and not the shift mode's
+0. That alone explains its shift-mode miss at FF (-15.0 ps on 60 inputs;
+``px_in_data[15]`` reached ``u_ingress.in_data[15]`` at 286.4 ps against
+301.4 ps required). The same commit dropped ``DETAILED_ROUTE_END_ITERATION
+= 10``, which did not matter: the ECO's router reached 0 markers in its
+eighth iteration.
+
+Three studies ran on lane-eco-2's routed database before the ECO, in scratch
+sessions that repeat the ECO's clock moves (288, as in lane-eco-2) and
+compare with lane-eco-2's sign-off arrivals at SS:
+
+* Estimating the changed clock nets as placed (``est::estimate_parasitic_net``
+  with clock wires on M5, after a placement estimate of every net and the
+  extracted wires read over it) brought the ECO's reading of the moved
+  registers from 9.4 ps early on average (18.6 ps at most) to within -4.9 to
+  +3.0 ps of sign-off, and the other registers of the changed nets within
+  -9.4 to +3.1 ps. In the ECO stage itself the estimator then refused the
+  repair twice: once with EST-0104 (the clock moves left nets pending), and
+  once, with the estimator started after the moves, with GRT-0703 inside
+  ``repair_timing`` after 24 iterations that removed the same buffer again
+  and again. The estimate was taken out again; lane-eco-3 keeps the 20 ps
+  hold uncertainty at moved registers that covers the 18.6 ps.
+* Choosing the target by the driver's arrival plus the branch fitted from
+  lane-eco-2 (7.6 ps plus 0.25 ps per um, least squares over the 288 moves)
+  made 195 moves and left 121 port registers over 47 ps by the estimate,
+  against 113 with lane-eco-2's choice; with a reach of 60 um in place of
+  30 it left 101, but 26 clock pins over 60 ps of slew at SS (3 before). None
+  of these was taken into the flow.
+* The reason: the lane's registers fall in two groups at SS, 3,443 between
+  320 and 380 ps (behind the clock gates of u_slicer.u_interp, u_finisher,
+  u_pyramid and u_remap) and 6,042 between 430 and 500 ps, with the mean
+  at 412.2 ps between them. A port register in the late group sits 20 to
+  60 ps after the mean wherever it is, and near u_exchange every net within
+  30 um is driven at 453 ps or later. Moving leaves cannot close that; the
+  two groups have to be balanced in the tree stage.
+
+* The registers were grouped by the clock gate above them (the sign-off
+  arrivals of lane-eco-2 at SS): all 483 port registers are ungated, on the
+  tree the builder calls ``clk_regs`` (3,440 registers, 447.1 ps on average,
+  407 to 480 ps). The early group is four gated branches:
+  ``u_slicer.u_interp`` (1,244 registers at 352.3 ps), ``u_finisher``'s
+  datapath gate (1,104 at 361.0 ps), ``u_remap``'s step gate (432 at
+  355.1 ps) and ``u_pyramid``'s step gate (363 at 340.8 ps). By arithmetic,
+  clocking the gated branches under 400 ps later, to 420 to 440 ps, puts
+  every port register within 37 ps of the new mean.
+* ``flow/gate_delay.tcl`` (a study script, not in the flow) adds BUFx8
+  stages ahead of such a gate's clock pin on the routed database. With no
+  limit it added 43 stages at 16 gates: the mean rose to 437.5 ps and the
+  port registers over 47 ps fell from 103 to 42 (worst +51.1 ps) before
+  any clock move, but setup fell from -36.4 to -54.8 ps (``u_slicer``
+  SRAM write data) and hold from -2.1 to -59.7 ps (350 endpoints, scan
+  links into the delayed registers). Limited to the setup slack of the
+  paths that leave each gate's registers, less 10 ps, it left the
+  ``u_finisher`` datapath gate (0.5 ps allowed), ``u_remap``'s step gate
+  (-6.0 ps) and ``u_pyramid``'s advance gate (-8.4 ps) where they were:
+  mean 426.9 ps, 75 port registers over 47 ps (worst +61.7 ps), setup
+  unchanged at -36.4 ps, hold -67.4 ps on 350 endpoints. Neither was run
+  through the ECO: the branches have to be balanced in the tree stage,
+  where placement and repair can follow, and the paths that leave the
+  u_finisher and u_remap gates need their slack first.
+
+* The same script ran in a scratch tree stage, ahead of
+  ``flow/port_clock.tcl`` and the stage's repair, from lane-route-2's
+  placed database (placement parasitics, clock wires on M5). There the
+  allowances held back only ``u_pyramid``'s advance gate and ``u_remap``'s
+  step gate, and gave the ``u_finisher`` datapath gate one stage: 36 stages
+  raised the mean from 461.1 to 477.1 ps and left 7 port registers over 47
+  ps (77 before), and ``flow/port_clock.tcl`` then brought the worst to
+  26.6 ps. After the stage's repair the estimate read setup -27.5 ps and
+  hold -33.8 ps (969 hold buffers), against -50.1 and -14.9 ps in the
+  tree stage of the flow. The tree stage's estimate of the port spread
+  does not carry to sign-off (13.7 ps there in the flow, 57.2 ps at
+  sign-off of lane-eco-2), so only a routed run can judge it; none was run.
+
+lane-eco-3 therefore changes two settings of the ECO only: the input hold
+is repaired against 0 again, and the setup repair aims 15 ps above 0
+(``LTM_ECO_SETUP_MARGIN``), since lane-eco-2's ECO ended at +0.1 ps on paths
+that sign-off read at -14.6 ps.
+
+The first run of this ECO routed clean (0 markers after eight iterations)
+but stopped before it wrote its database: ``flow/eco.tcl`` was edited and
+restored while the run was still reading it, and OpenROAD reads a script
+line by line as it runs, so the script's last lines came out garbled
+(``invalid command name ")"``). The stage was run again unchanged.

@@ -329,4 +329,26 @@ post-layout-checks``):
 * SLVT share (top 0.44%, lane 2.47%), utilization (lane 55.88%) and every
   channel pass.
 
+A whole sign-off run of top-route-7 followed (``signoff run
+signoff/ltm_top.toml -j 6``, without ``--record``, 66 minutes of it in
+drc). It ended SIGNOFF FAIL with 26 groups passed:
+
+=============  =======  ===================================================
+group          result   figure or cause
+=============  =======  ===================================================
+drc            PASS     258 rules on 344 of the die's 1,716 windows; the
+                        GDS matches the database
+bench          PASS     11 runs, 4.2418 Gpixel/s; the runs took 56 s in
+                        all beside the drc, over the 40 s the bench allows
+coverage       PASS     lines 99.887% (not ``lane_ingress.sv`` lines 110
+                        and 111), branches 100%
+mutants        PASS     26 of 30 caught, 4 more proved equivalent; control
+                        17 of 20; 4 and 3 survivors
+slack          OPEN     hold in shift mode at FF, -17.4 ps on 9 endpoints
+electrical     OPEN     ``place2452/A`` at 0.3445 ns against 0.32 ns
+levels         OPEN     the lane's run is OPEN
+record         FAIL     the recorded top figures are top-route-5's (cell
+                        area, setup slack, wire length)
+=============  =======  ===================================================
+
 .. image:: ltm_top_route.png
