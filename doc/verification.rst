@@ -192,8 +192,10 @@ Results
 -------
 
 All eleven runs pass on the RTL, and the workload takes every frame at one
-beat a cycle (``bench_gpixel_per_s`` 4.2418 at 943 ps). The bench check
-took 36 to 38 s on a loaded machine, close to its 40 s limit.
+beat a cycle (``bench_gpixel_per_s`` 4.2418 at 943 ps). The runs took 36
+to 38 s together on a loaded machine at first. Beside layout runs they took
+56 s, and 65 s once the ``gains`` run grew (see Mutants), over the 40 s
+limit. They have not been timed on an idle machine since.
 
 =============================  =======
 run                            cycles
@@ -208,7 +210,7 @@ run                            cycles
 ``test=sweep,kind=core``       118,776
 ``test=sweep,kind=reg``        155,686
 ``test=sweep,kind=both``       167,757
-``test=gains``                 13,764
+``test=gains``                 20,310
 =============================  =======
 
 Coverage
@@ -341,7 +343,8 @@ Mutants
 -------
 
 The sign-off mutant check at the top catches 26 of 30 drawn mutants (the
-bar is 26) and 17 of 20 in the control draw. Four survivors are left:
+bar is 26) and 19 of 20 in the control draw. Four survivors of those 30
+are left:
 
 * The stripe's last-word compare held true (``ltm_stripe``) lets the
   stripe take the frame height before the copy ends. Every copy does end
@@ -357,7 +360,43 @@ bar is 26) and 17 of 20 in the control draw. Four survivors are left:
   at widths of 32 to 256 the slicer kept at least 13 cycles of slack where
   the delay cut it and never stalled. This was measured, not proved.
 
-The control draw's survivors in ``lane_finisher`` have not been examined.
+The control draw had three survivors, all in ``lane_finisher``. Each was
+applied by hand to a copy of the RTL, in the one lane that the draw names,
+and the testbench was run on that copy. The check now catches the first two
+below in the ``gains`` run, and the third is left.
+
+* The count of words received from the east neighbour inverted (lane 0)
+  counts every cycle without a word. The exchange then ends in whichever
+  cycle that count reads 128. In the runs this was always after the last
+  word, so the gains were unchanged, and what the ports showed was a longer
+  blanking. The ``workload``, ``frames`` and ``gains`` runs now measure the
+  blanking ahead of every frame that was already waiting at the input, with
+  an idle-free source, an always-ready sink and no commit pending. They fail
+  when it exceeds ``6 W + 1,861`` cycles, which is what the RTL gives at
+  W = 32, 64 and 1,024, one cycle more than the specification's rounded
+  ``6 W + 1,860``. On the mutant the blanking was 14 to 206 cycles longer
+  and all three runs failed. This was measured.
+* The NORMALIZE match of bank 7's write enable held true (lane 0) changes
+  that enable only in the sweep, which then skips address 0. Row 0, column 0
+  of bin 7 keeps its sums across a core reset. The ``gains`` run now sets
+  energy 0 with a bin curve that puts every pixel from 1,664 up into the
+  last bin, resets the core, cuts a frame off with a second core reset after
+  ten rows, and then sends two frames at energy 256 in every bin. With a
+  cleared grid every cell normalizes to 256, so the second frame must equal
+  its input. On the mutant the count left in that cell lowered its energy,
+  and pixels of stripe 0 in the second frame differed from their input.
+  This was measured.
+* The reset of the blur slot counter removed (lane 1) cannot be seen at the
+  ports. A core reset moves the finisher to its sweep at the first edge, and
+  outside the two blur passes the counter is cleared at every edge, so it
+  differs from the RTL's for one cycle at most, while the reset is asserted.
+  In that cycle it drives only bank and gain-bank addresses whose enables
+  are low, and the lane's reset lasts as long as the port's 16 cycles. This
+  was argued from the RTL, and measured at W = 32 in a probe bench outside
+  the project: a core reset at each of 450 successive cycles around the end
+  of the finisher, 282 of them inside lane 1's blur passes, gave the same
+  value at every output port in every cycle on the mutant as on the RTL.
+  It stays a survivor.
 
 Post-layout checks
 ------------------

@@ -7,6 +7,9 @@ module ltm_tb;
   localparam int WATCHDOG_CYCLES = 1_000_000;
   localparam int MAX_ERRORS = 10;
 
+  // Longest input blanking between waiting frames, beyond 6 W for the flush
+  localparam int BLANKING_CYCLES = 1861;
+
   localparam logic [31:0] ID_VALUE = 32'h4C54_4D08;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
@@ -271,6 +274,12 @@ module ltm_tb;
   int frame_accepted_beats = 0;
   int span_queue[$];
   int beats_queue[$];
+  int row_beats = 0;
+  longint frame_end_cycle = 0;
+  int frame_end_width = 0;
+  logic next_frame_waiting = 1'b0;
+  int blanking_queue[$];
+  int blanking_width_queue[$];
   logic aw_handshake = 1'b0;
   logic w_handshake = 1'b0;
   logic b_handshake = 1'b0;
@@ -387,12 +396,25 @@ module ltm_tb;
       if (source_beat.first) begin
         frame_first_cycle = cycle;
         frame_accepted_beats = 0;
+        row_beats = 0;
+        if (next_frame_waiting) begin
+          blanking_queue.push_back(int'(cycle - frame_end_cycle));
+          blanking_width_queue.push_back(frame_end_width);
+        end
       end
+      next_frame_waiting = 1'b0;
       frame_accepted_beats++;
+      row_beats++;
       if (source_beat.final_beat) begin
         frames_accepted++;
         span_queue.push_back(int'(cycle - frame_first_cycle + 1));
         beats_queue.push_back(frame_accepted_beats);
+        frame_end_cycle = cycle;
+        frame_end_width = row_beats;
+        next_frame_waiting = source_queue.size() != 0;
+      end
+      if (source_beat.last) begin
+        row_beats = 0;
       end
     end
 
@@ -947,6 +969,7 @@ module ltm_tb;
   task automatic abort_traffic();
     source_queue.delete();
     source_abort = 1'b1;
+    next_frame_waiting = 1'b0;
     expect_queue.delete();
     expect_active = 1'b0;
     direct_queue.delete();
@@ -1001,6 +1024,22 @@ module ltm_tb;
         fail($sformatf("%s: frame of %0d beats took %0d cycles", what, beats, span));
       end
     end
+    check_blanking(what);
+  endtask
+
+  // Check the blanking ahead of every frame that waited at the input
+  task automatic check_blanking(input string what);
+    while (blanking_queue.size() != 0) begin
+      int blanking;
+      int width;
+      blanking = blanking_queue.pop_front();
+      width = blanking_width_queue.pop_front();
+      $display("cycle %0d: %s: input closed for %0d cycles between frames at W = %0d", cycle, what, blanking, width);
+      if (blanking > 6 * width + BLANKING_CYCLES) begin
+        fail($sformatf("%s: input closed for %0d cycles between frames, limit %0d", what, blanking,
+                       6 * width + BLANKING_CYCLES));
+      end
+    end
   endtask
 
   // Runs
@@ -1025,6 +1064,7 @@ module ltm_tb;
     end
     rate = 4.0 * beats / (span * period_ns);
     $display("FIGURE gpixel_per_s %.4f", rate);
+    check_blanking("workload");
     wait_idle();
     check_status(GAINS_VALID, 1'b1);
     check_status(FRAME_ERROR, 1'b0);
@@ -1064,6 +1104,7 @@ module ltm_tb;
     send_frame();
     send_frame();
     wait_traffic();
+    check_full_rate("gradient");
 
     // Impulse at unity gains
     $display("cycle %0d: impulse after a core reset", cycle);
@@ -1581,6 +1622,34 @@ module ltm_tb;
     send_known_frame(32'h55, 32'h00000010, 3);
     wait_traffic();
     check_full_rate("W = 32");
+
+    // Start from unity gains after a core reset
+    $display("cycle %0d: core reset after a partial frame in the last bin", cycle);
+    write_curves(0, 4095);
+    commit();
+    wait_commit_done();
+    reset(1'b1, 1'b0);
+    wait_input_ready();
+
+    // Cut off a frame at energy 0 after ten rows
+    // Its pixels from 1,664 up go to the last bin, and its first cell row has
+    // been splatted by then. A count that the reset leaves in the grid pulls
+    // its cell below energy 256 in the next frame, and the frame after that
+    // then no longer sees unity gains.
+    send_known_frame(32'h56, 32'h20100F, 1);
+    wait_accepted(accepted_beats + 32 * 10);
+    reset(1'b1, 1'b0);
+    wait_input_ready();
+    check_status(GAINS_VALID, 1'b0);
+
+    // Energy 256 in every bin gives unity gains again
+    write_curves(256, 4095);
+    commit();
+    wait_commit_done();
+    send_known_frame(32'h57, 32'h20100F, 1);
+    send_known_frame(32'h58, 32'h20100F, 1);
+    wait_traffic();
+    check_full_rate("after a core reset");
     wait_idle();
     check_status(GAINS_VALID, 1'b1);
     check_status(FRAME_ERROR, 1'b0);
