@@ -504,3 +504,55 @@ but stopped before it wrote its database: ``flow/eco.tcl`` was edited and
 restored while the run was still reading it, and OpenROAD reads a script
 line by line as it runs, so the script's last lines came out garbled
 (``invalid command name ")"``). The stage was run again unchanged.
+
+The ECO's log (second run)::
+
+    clock eco: 288 registers to move; before, 31 clock pins over 65 ps of slew and the worst port register 76.7 ps from the mean
+    useful skew: 2 buffers added
+    worst slack min -33.5
+    [INFO RSZ-0046] Found 1132 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 563 hold buffers.
+    eco: 1630 cells added or resized
+    worst slack max -2.7
+    worst slack min 10.0
+
+A whole sign-off run (``signoff run signoff/ltm_lane.toml --record -j 4``)
+ended SIGNOFF OPEN with 25 groups passed, drc, electrical, gatesim, bench,
+coverage and mutants among them, and slack and clocks open:
+
+==========================  ==================  ==================
+figure                      lane-eco-2          lane-eco-3
+==========================  ==================  ==================
+setup at SS                 -14.6 ps, 40 ends   -57.2 ps, 57 ends
+hold, functional SS/TT/FF   -6.7/-4.9/-3.1 ps   -5.9/-4.1/-4.3 ps
+hold, shift at FF           -15.0 ps, 60 ends   -4.3 ps, 4 ends
+port registers at SS        57.2 ps, 90 over    57.3 ps, 90 over
+port registers at TT        48.0 ps, 14 over    48.5 ps, 21 over
+u_splat bank 7 write mask   -14.6 ps            -8.2 ps
+cell area                   11,575.3 um2        11,594.1 um2
+==========================  ==================  ==================
+
+The shift-mode miss at the inputs is gone, and the hold misses left in both
+modes are the same few scan links (``u_slicer.u_west_server.hold[45]`` into
+``u_slicer.left[237]/SI``, ``u_slicer.u_east_server.hold[41]`` into
+``u_exchange.rx_e_data[22]/SI``). The setup margin brought the write mask of
+bank 7 from -14.6 to -8.2 ps. The worst setup paths are new:
+
+* ``xchg_e_in_tag[7]`` into ``u_exchange.rx_e_tag[7]`` at -57.2 ps. Seven
+  hold buffers sit on it, six of them HB1xp67 (the last three 65 to 106 ps
+  each, at up to 181 ps of slew), because the port register is clocked
+  about 60 ps after the reference and hold is now repaired against no
+  outside delay. The ECO timed the nets that it added without wires and
+  read this path as met. The inputs' other misses (``rst_n`` into
+  ``u_cfg.cfg_recip_x``, ``u_egress.ready_q`` and others, -22.3 to
+  -9.4 ps) are of the same kind.
+* ``u_slicer.west_copied``, a port register that the ECO moved from an upper
+  net of the tree to a leaf, into clock-gate enables of ``u_pyramid`` and
+  ``u_remap`` at -36.2 to -11.8 ps.
+* The SRAM read into ``u_finisher.row_blur1[25]`` at -11.0 ps.
+
+So the input hold and the input setup of the late port registers now
+conflict in the ECO, whose new nets have no wires. Both come from the port
+registers' late clock, which the tree stage has to bring to the mean. The
+port-register spread is unchanged, as the studies above expected.
+

@@ -49,6 +49,9 @@ lane-eco-2             ECO, routed   -42.3     -0.50        n/a     0         0 
 lane-eco-2             sign-off      -14.6     not read     -15.0   0         0      both modes, 3 corners
 top-route-7            routed, ECO   -221.4    -0.93        n/a     0         0      scan_en free in flow
 top-route-7            sign-off      +6.4      0            -17.4   0         n/a    no drc; shift hold
+top-route-7            sign-off      +6.4      0            -17.4   0         0      whole run, drc sampled
+lane-eco-3             ECO, routed   -2.7      not read     +10.0   0         0      1,630 cells changed
+lane-eco-3             sign-off      -57.2     -0.43        -5.9    0         0      both modes, 3 corners
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:

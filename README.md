@@ -15,15 +15,15 @@ four times in ``ltm_top``.
 
 The design is not signed off. The RTL is frozen (runs record RTL freeze).
 Both levels are routed to GDS from the frozen RTL. The lane was routed in
-lane-route-2 and mended by a routed-database ECO in lane-eco-2; its whole
+lane-route-2 and mended by a routed-database ECO in lane-eco-3; its whole
 sign-off run ends SIGNOFF OPEN with 25 groups passed and slack and clocks
-open, each with a row in `signoff/pending`. The top, with four copies of
-lane-eco-2, was routed in top-route-7. A run of its layout and timing
-groups with gate-level simulation (drc, bench, coverage and mutants left
-out) meets setup in both modes and hold in functional mode at every
-corner, misses hold in shift mode at FF by 17.4 ps on 9 endpoints, and
-leaves electrical (slew on one pin) and levels (the lane's OPEN run) open;
-the last whole top run, on top-route-4, is in the runs' records.
+open, each with a row in `signoff/pending`. The last routed top,
+top-route-7, holds four copies of lane-eco-2; its whole sign-off run ends
+SIGNOFF FAIL with 26 groups passed, on the record (its recorded figures are
+older), with slack (hold in shift mode at FF, -17.4 ps on 9 endpoints),
+electrical (slew on one pin) and levels open. The committed flow builds
+the top on lane-eco-3, with ECO settings for both of the top's misses; that
+top has not been routed yet.
 
 ## Targets and measured results
 
@@ -32,14 +32,14 @@ the last whole top run, on top-route-4, is in the runs' records.
 | throughput | at least 4.2 Gpixel/s | 4.2418 Gpixel/s | bench `test=workload` |
 | output against the model | bit-exact | 11 of 11 bench runs equal, both levels | bench |
 | coverage | 90% of lines and branches | top 99.9% / 100%, lane 99.9% / 100% | `--only coverage` at `5532895` |
-| mutants | 26 of 30, 14 of 20 in control | lane passes both; top 26 of 30, 17 of 20 | `--only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | lane passes both; top 26 of 30, 19 of 20 | `--only mutants` after the finisher tests |
 | no unknown control output after reset | none | 0 cycles in three release orders | `tests/xcheck.sh` |
 | placement gate | WNS no worse than -47 ps | lane -18.5 ps, top +129.7 ps | lane-route-2, top-route-4 |
-| setup at SS, routed | slack not negative | lane -14.6 ps (40 of 23,406 endpoints); top +6.4 ps | sign-off of lane-eco-2 and top-route-7 |
-| hold, routed | slack not negative | lane -6.7 ps at SS, -4.9 ps at TT, -3.1 ps at FF (functional), -15.0 ps at FF (shift); top +9.8 ps at FF (functional), -17.4 ps at FF (shift) | sign-off of lane-eco-2 and top-route-7 |
+| setup at SS, routed | slack not negative | lane -57.2 ps (57 of 23,406 endpoints); top +6.4 ps | sign-off of lane-eco-3 and top-route-7 |
+| hold, routed | slack not negative | lane -5.9 ps at SS, -4.1 ps at TT, -4.3 ps at FF in both modes; top +9.8 ps at FF (functional), -17.4 ps at FF (shift) | sign-off of lane-eco-3 and top-route-7 |
 | flat timing of the assembly | slack not negative | setup -14.6 ps at SS, hold -6.7 ps at SS (functional) and -17.4 ps at FF (shift), the same paths as the levels' own sign-off | own check, top-route-7 with lane-eco-2 |
-| gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-2 and top-route-7 |
-| routing and LVS | no marker, no short | both levels clean, LVS passes | sign-off of lane-eco-2 and top-route-7 |
+| gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-3 and top-route-7 |
+| routing and LVS | no marker, no short | both levels clean, LVS passes, drc passes | sign-off of lane-eco-3 and top-route-7 |
 | cells, lane | 26,000 planned, 52,000 ceiling | 72,106 after synthesis | lane-route-2 |
 | cells, top's own logic | 10,000 planned | 15,995 after synthesis | top-route-4 |
 | SRAM macros | 80 | 80 (20 a lane) | lane-route-2 |
@@ -48,7 +48,7 @@ the last whole top run, on top-route-4, is in the runs' records.
 | plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check |
 | scan chains | 4 a lane, 2 in the top | lane 4 of 2,701 or 2,702 flops; top 2,094 and 1,131; all 18 shift | scan stage, `make scan-shift` |
 | insertion delay, skew | 595 / 714 ps, 100 ps | core clock mean 598.4 ps, skew 654.5 ps (divider 45.9 ps to lane SRAM clocks 700.4 ps); register clock 705.9 ps, skew 10.5 ps | own check, top-route-7 |
-| port register skew (lane) | 5% of the period | 57.2 ps against 47 ps (90 of 491 registers) | sign-off of lane-eco-2 |
+| port register skew (lane) | 5% of the period | 57.3 ps against 47 ps (90 of 491 registers) | sign-off of lane-eco-3 |
 | hold buffers | under 10% of cell area | lane 7.55% (lane-eco-2), top 3.74% (top-route-7) | own check |
 | SLVT share | at most 25% | lane 2.47% (lane-eco-2), top 0.44% (top-route-7) | own check |
 | static IR drop | 1.5% a level | passes at both levels | sign-off |
@@ -118,23 +118,24 @@ lane's routed-database ECO, and gate-level simulation of both levels' netlists.
 
 Open, each with its figure in `signoff/pending`:
 
-* Lane timing (lane-eco-2): setup -14.6 ps at SS on 40 endpoints, most of
-  them from the finisher into the write mask of one splat SRAM, and the
-  SRAM read into the finisher's row blur at -11.9 ps after useful skew;
-  hold -3.1 to -6.7 ps on a few scan links in functional mode and -15.0 ps
-  at FF on 60 inputs in shift mode. The ECO's session reads a moved
-  register's clock without the wire of its new branch.
-* Lane clocks (lane-eco-2): port registers up to 57.2 ps from the mean
-  arrival at SS (90 of 491) for the same reason; clock slew now passes.
-  The clock moves belong in the clock tree stage, where routing and
-  extraction see them.
+* Lane timing (lane-eco-3): setup -57.2 ps at SS on 57 endpoints, the
+  worst at the inputs of late port registers, where the ECO's hold buffers
+  for the shift mode add more delay than its session reads, since its new
+  nets have no wires; hold -4.1 to -5.9 ps on a few scan links in both
+  modes.
+* Lane clocks (lane-eco-3): port registers up to 57.3 ps from the mean
+  arrival at SS (90 of 491). Every port register is on the ungated tree,
+  and four gated branches sit about 90 ps earlier and pull the mean down.
+  The branches have to be balanced in the clock tree stage; clock slew
+  passes.
 * Top hold in shift mode (top-route-7): -17.4 ps at FF on 9 paths from the
   register block into the configuration broadcast; the flow repairs hold on
   the functional constraints only.
 * Top slew (top-route-7): one pin at 0.3445 ns against 0.32 ns at SS.
-* Not run on top-route-7: the top's drc (last passed on top-route-4) and
-  coverage (last run on top-route-5). Bench and mutants of both levels run
-  in CI on the RTL.
+* The top on lane-eco-3, with the ECO's new hold and slew settings, was
+  not routed: its flow was stopped in the ECO's detailed route.
+* The bench's runs took 56 to 65 s together beside layout runs, over the
+  40 s that the requirements allow.
 * The core clock's insertion window and skew across partitions: the top's
   flops now sit near the plan's mean, but the divider is clocked at the
   port and the lanes' SRAM clocks reach 700 ps (skew 654.5 ps at SS).
