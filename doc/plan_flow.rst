@@ -345,7 +345,8 @@ lane-scan           scan flops and chains stitched by location          ``3_5_pl
 lane-cts            clock tree, port register clocks, timing repair     ``3_place.odb``
 lane-grt            global route                                        ``4_cts.odb``
 lane-route          detailed route, five iterations                     ``5_1_grt.odb``
-lane-eco            routed-database ECO, fill                           ``5_2_route_drt.odb``
+lane-eco            routed-database ECO                                 ``5_2_route_drt.odb``
+lane-eco-round      second ECO round on extracted wires, fill           ``5_2_route_eco1.odb``
 lane-final          final report and GDS                                ``5_route.odb``
 lane-views          abstract and timing views of the routed lane        ``6_final.odb``
 top-synth           synthesis of ``ltm_top`` with the lane views        RTL, lane views
@@ -354,7 +355,8 @@ top-place           placement of the top                                ``2_floo
 top-scan            scan chains of the top's flops, one for each clock  ``3_5_place_dp.odb``
 top-cts             own trunk and pad chains, trees, timing repair      ``3_place.odb``
 top-grt, top-route  global and detailed route                           ``4_cts.odb``
-top-eco             routed-database ECO, fill                           ``5_2_route_drt.odb``
+top-eco             routed-database ECO                                 ``5_2_route_drt.odb``
+top-eco-round       second ECO round on extracted wires, fill           ``5_2_route_eco1.odb``
 top-final           final report and GDS                                ``5_route.odb``
 lane-check          floorplan and scan target check of the placed lane  ``3_place.odb``
 top-check           the same for the placed top                         ``3_place.odb``
@@ -404,6 +406,25 @@ routed wires, reads the constraints on the propagated tree, and then:
    HB1xp67 is not used;
 5. legalizes the new and resized cells alone, and routes every signal net
    again from the kept global route.
+
+A second round (``flow/eco_round.tcl``) follows at both levels, on a copy
+of the first round's database (``5_2_route_eco1.odb``). The first round
+times the nets that it adds without their wires, and its hold buffers sit
+at their drivers, so that where a driver is far from its load a weak hold
+buffer drives the long wire. The second round extracts the first round's
+routing, so that every net but its own new ones is timed on its wires, and:
+
+1. repairs slew and setup, 5 ps above 0, without removing buffers, since
+   the first round's hold buffers are among them;
+2. repairs hold with the first round's tighter checks on the inputs, the
+   lanes' clock pins and the crossings from reg_clk to core_clk;
+3. puts each hold buffer that it adds at its load's pin, a chain walked
+   back from its load, so that the driver ahead of the chain keeps the long
+   wire;
+4. legalizes the new, resized and moved cells alone, and routes every signal
+   net again from the global route. A detailed route that took up only the
+   nets of changed cells met 953,487 markers at 30% of its first iteration
+   on lane-eco-3's database, which the first round had left with none.
 
 ``make lane-check`` holds the placed lane to the floorplan and scan targets:
 utilization on the lane outline, the keep-outs, the channel, corridor and

@@ -82,7 +82,8 @@ KEY_lane-cts := $(call content_hash,flow/lane/route.mk flow/pre_cts.tcl flow/pos
 KEY_lane-grt := $(KEY_lane-cts)
 KEY_lane-route := $(call content_hash,,$(LANE_ROUTE_ITERATIONS) $(KEY_lane-cts))
 KEY_lane-eco := $(call content_hash,flow/eco.tcl flow/clock_eco.tcl flow/useful_skew.tcl flow/lane/eco.mk,$(KEY_lane-route))
-KEY_lane-final := $(KEY_lane-eco)
+KEY_lane-eco-round := $(call content_hash,flow/eco_round.tcl flow/lane/eco_round.mk,$(KEY_lane-eco))
+KEY_lane-final := $(KEY_lane-eco-round)
 KEY_lane-views := $(call content_hash,flow/abstract.tcl,$(KEY_lane-final))
 KEY_top-synth := $(call content_hash,$(TOP_RTL) $(TOP_SDC) flow/top/config.mk flow/top/sources.mk,$(SYNTH_DONT_USE) $(KEY_lane-abstract))
 KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth) $(KEY_lane-views))
@@ -92,10 +93,11 @@ KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/p
 KEY_top-grt := $(KEY_top-cts)
 KEY_top-route := $(KEY_top-cts)
 KEY_top-eco := $(call content_hash,flow/eco.tcl flow/top/eco.mk,$(TOP_ECO_DONT_USE) $(KEY_top-route))
-KEY_top-final := $(KEY_top-eco)
+KEY_top-eco-round := $(call content_hash,flow/eco_round.tcl flow/top/eco_round.mk,$(KEY_top-eco))
+KEY_top-final := $(KEY_top-eco-round)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-abstract top-synth top-floorplan top-place \
-        lane-scan lane-cts lane-grt lane-route lane-eco lane-final lane-views \
+        lane-scan lane-cts lane-grt lane-route lane-eco lane-eco-round lane-final lane-views \
         top-scan top-cts top-grt top-route top-eco top-final \
         lane-check top-check flow-keys FORCE
 lane-synth: $(FLOW_BUILD)/lane-synth.done
@@ -108,6 +110,7 @@ lane-cts: $(FLOW_BUILD)/lane-cts.done
 lane-grt: $(FLOW_BUILD)/lane-grt.done
 lane-route: $(FLOW_BUILD)/lane-route.done
 lane-eco: $(FLOW_BUILD)/lane-eco.done
+lane-eco-round: $(FLOW_BUILD)/lane-eco-round.done
 lane-final: $(FLOW_BUILD)/lane-final.done
 lane-views: $(FLOW_BUILD)/lane-views.done
 top-synth: $(FLOW_BUILD)/top-synth.done
@@ -118,11 +121,12 @@ top-cts: $(FLOW_BUILD)/top-cts.done
 top-grt: $(FLOW_BUILD)/top-grt.done
 top-route: $(FLOW_BUILD)/top-route.done
 top-eco: $(FLOW_BUILD)/top-eco.done
+top-eco-round: $(FLOW_BUILD)/top-eco-round.done
 top-final: $(FLOW_BUILD)/top-final.done
 
 # Show the stage keys
 flow-keys:
-	@$(foreach stage,lane-synth lane-floorplan lane-global-place lane-place lane-abstract lane-scan lane-cts lane-route lane-eco lane-final lane-views top-synth top-floorplan top-place top-scan top-cts top-eco top-final,echo "$(stage) $(KEY_$(stage))";)
+	@$(foreach stage,lane-synth lane-floorplan lane-global-place lane-place lane-abstract lane-scan lane-cts lane-route lane-eco lane-eco-round lane-final lane-views top-synth top-floorplan top-place top-scan top-cts top-eco top-eco-round top-final,echo "$(stage) $(KEY_$(stage))";)
 
 # Rewrite a key only when it changed
 $(FLOW_BUILD)/%.key: FORCE
@@ -203,10 +207,18 @@ $(FLOW_BUILD)/lane-route.done: $(FLOW_BUILD)/lane-route.key $(FLOW_BUILD)/lane-g
 $(FLOW_BUILD)/lane-eco.done: $(FLOW_BUILD)/lane-eco.key $(FLOW_BUILD)/lane-route.done
 	@echo "flow: lane ECO on $(LANE_RESULTS)/5_2_route_drt.odb"
 	$(ORFS_LANE_ECO) $(CTS_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	cp $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_route_eco1.odb
+	@cp $< $@
+
+# The second round starts from the first round's copy, so that it can run
+# again alone.
+$(FLOW_BUILD)/lane-eco-round.done: $(FLOW_BUILD)/lane-eco-round.key $(FLOW_BUILD)/lane-eco.done
+	@echo "flow: lane second ECO round on $(LANE_RESULTS)/5_2_route_eco1.odb"
+	$(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/lane/eco_round.mk WORK_HOME=$(FLOW_BUILD)/lane $(CTS_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_eco_round
 	$(ORFS_LANE_ROUTE) $(CTS_CELLS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@cp $< $@
 
-$(FLOW_BUILD)/lane-final.done: $(FLOW_BUILD)/lane-final.key $(FLOW_BUILD)/lane-eco.done
+$(FLOW_BUILD)/lane-final.done: $(FLOW_BUILD)/lane-final.key $(FLOW_BUILD)/lane-eco-round.done
 	@echo "flow: lane final report and GDS from $(LANE_RESULTS)/5_route.odb"
 	$(ORFS_LANE_ROUTE) $(CTS_CELLS) do-finish
 	$(ORFS_LANE_ROUTE) $(CTS_CELLS) do-gds
@@ -269,10 +281,16 @@ $(FLOW_BUILD)/top-route.done: $(FLOW_BUILD)/top-route.key $(FLOW_BUILD)/top-grt.
 $(FLOW_BUILD)/top-eco.done: $(FLOW_BUILD)/top-eco.key $(FLOW_BUILD)/top-route.done
 	@echo "flow: top ECO on $(TOP_RESULTS)/5_2_route_drt.odb"
 	$(ORFS_TOP_ECO) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb
+	@cp $< $@
+
+$(FLOW_BUILD)/top-eco-round.done: $(FLOW_BUILD)/top-eco-round.key $(FLOW_BUILD)/top-eco.done
+	@echo "flow: top second ECO round on $(TOP_RESULTS)/5_2_route_eco1.odb"
+	$(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/top/eco_round.mk WORK_HOME=$(FLOW_BUILD)/top LANE_VIEWS=$(LANE_RESULTS) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" run RUN_SCRIPT=$(LTM_ROOT)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_eco_round
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@cp $< $@
 
-$(FLOW_BUILD)/top-final.done: $(FLOW_BUILD)/top-final.key $(FLOW_BUILD)/top-eco.done
+$(FLOW_BUILD)/top-final.done: $(FLOW_BUILD)/top-final.key $(FLOW_BUILD)/top-eco-round.done
 	@echo "flow: top final report and GDS from $(TOP_RESULTS)/5_route.odb"
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-finish
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-gds

@@ -81,3 +81,11 @@ set port_y [expr {max(double([$port_box yMax]) / $microns, [ord::dbu_to_microns 
 insert_buffer -buffer_cell $::env(LTM_TRUNK_BUFFER) -load_pins $port_loads -location [list $port_x $port_y] \
   -buffer_name clock_port_buffer -net_name clock_port_net
 puts "trunk: clock port buffer drives [llength $port_loads] loads"
+
+# Place the divider by the port buffer
+# Left where the placer put it, 45 um above the port buffer in top-route-8,
+# its clock pin read 76.7 ps of slew at TT against the 60 ps limit. The tree
+# stage's legalization finds it a free site.
+set divider_inst [sta::sta_to_db_inst [get_cells -filter "ref_name =~ SDF*" u_clkrst.divider*]]
+$divider_inst setLocation [expr {round($port_x * $microns)}] [expr {round(($port_y + 1.08) * $microns)}]
+puts "trunk: divider placed at [ord::dbu_to_microns [lindex [$divider_inst getLocation] 0]] [ord::dbu_to_microns [lindex [$divider_inst getLocation] 1]] um"
