@@ -191,7 +191,7 @@ lane       M6           0.288        5.4        straps, the lane's supply pins
 top        M1, M2       0.018        0.54       rails in the spine and channels
 top        M5           0.12         2.7        straps in the spine and channels
 top        M6           0.288        5.4        straps in the spine and channels
-top        M7           0.544        10.8       straps over the whole die, the top's supply pins
+top        M7           0.544        5.4        straps over the whole die, the top's supply pins
 =========  ===========  ===========  =========  ===========================================
 
 The M5 straps stand at half the platform's pitch. Most of the drop is in the

@@ -52,6 +52,8 @@ top-route-7            sign-off      +6.4      0            -17.4   0         n/
 top-route-7            sign-off      +6.4      0            -17.4   0         0      whole run, drc sampled
 lane-eco-3             ECO, routed   -2.7      not read     +10.0   0         0      1,630 cells changed
 lane-eco-3             sign-off      -57.2     -0.43        -5.9    0         0      both modes, 3 corners
+top-route-8            routed, ECO   -262.6    -1.09        n/a     0         0      scan_en free in flow
+top-route-8            sign-off      -24.4     not read     +9.9    0         0      whole run, drc sampled
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:

@@ -352,3 +352,59 @@ record         FAIL     the recorded top figures are top-route-5's (cell
 =============  =======  ===================================================
 
 .. image:: ltm_top_route.png
+
+top-route-8: the top on lane-eco-3
+-----------------------------------
+
+top-route-8 was built from the floorplan on lane-eco-3's views, with the
+ECO settings that top-route-7's misses called for: hold checks from reg_clk
+to core_clk take 41 ps of uncertainty, and slew is repaired 30% under the
+limit. The ECO's hold repair changed 217 cells, and the detailed router
+routed 17,243 nets again in 30 minutes without markers. The flow's final
+report reads WNS -262.6 ps, again on the free ``scan_en``, which sign-off
+does not time in functional mode.
+
+The whole sign-off run (``signoff run signoff/ltm_top.toml --record -j 6``,
+76 minutes) ended SIGNOFF FAIL with 24 groups passed:
+
+===========  =========  =========  ==========================================
+group        top-rt-7   top-rt-8   figure or cause in top-route-8
+===========  =========  =========  ==========================================
+slack        OPEN       OPEN       shift hold now met (worst hold +9.9 ps);
+                                   setup -24.4 ps at SS on 2 endpoints,
+                                   ``scan_in[3]`` into ``u_lane0`` and
+                                   ``u_lane1``
+electrical   OPEN       FAIL       slew met everywhere; the pending row for
+                                   ``place2452/A`` no longer has a miss
+clocks       PASS       FAIL       clock slew at TT 76.7 ps against 60 ps at
+                                   ``u_clkrst.divider``, and 61.1 to 73.8 ps
+                                   at three ``u_xchg`` registers
+ir           PASS       FAIL       VSS drop 1.5% at ``u_lane3`` (10.5 mV),
+                                   the same point as top-route-7's 1.4999%
+drc          PASS       PASS       344 of 1,716 windows
+bench        PASS       PASS       runs 62 s in all
+mutants      PASS       PASS       26 of 30, control 17 of 20
+levels       OPEN       OPEN       the lane's run is OPEN
+===========  =========  =========  ==========================================
+
+The setup miss is a wire that the ECO timed without its wires. Its
+``repair_design`` put ``wire800`` (BUFx16f) at the port, and at sign-off
+that buffer drives 58.3 fF to the lane's pin:
+
+::
+
+     1   58.3064    0.0162    0.0244    1.1460 ^ wire800/Y (BUFx16f_ASAP7_75t_SL)
+                    0.4685    0.1549    1.3009 ^ u_lane0/scan_in[3] (ltm_lane)
+                                       -0.0244   slack (VIOLATED)
+
+The divider sits 45 um above the clock port buffer that drives it, on a
+net that spans 85 um with the lane trunk. The three ``u_xchg`` registers
+hang from leaf nets of the tree that span up to 95 um of the centre
+channel. top-route-7, whose tree was built on other views, had 56.5 ps at
+the divider and no pin over.
+
+Fixes for the next top: a second ECO round on the first round's extracted
+wires, as in the lane, for the setup miss, and the divider placed by the
+clock port buffer in the tree stage. The ``u_xchg`` leaves and the IR drop
+have no fix yet.
+
