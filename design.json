@@ -68,8 +68,8 @@
       "+test=workload",
       "+test=frames",
       "+test=config",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +kind=narrow +seed=1",
+      "+test=stalls +kind=wide +seed=2",
       "+test=framing",
       "+test=resets +seed=3",
       "+test=sweep +kind=core",

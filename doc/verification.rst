@@ -34,7 +34,9 @@ Cases
 -----
 
 ``tests/gen_cases.py`` runs the model through the same steps as each bench
-run and writes ``tests/cases/RUN.hex``. Do not edit these files. Run the
+run and writes ``tests/cases/RUN.hex``, or ``tests/cases/RUN_KIND.hex`` for
+the ``stalls`` and ``sweep`` runs, which take a ``kind``. Do not edit these
+files. Run the
 generator again (``make cases``) after any change to the model or the runs,
 and commit its output.
 
@@ -143,9 +145,15 @@ asserted for 16 cycles.
        rows of a 1,024-wide frame show that the lanes took the reset set.
      - A configuration copy that mixes two sets (R6), out-of-range geometry
        (R7)
-   * - ``test=stalls`` (seeds 1 and 2)
-     - Random source gaps, random ``m_axis_tready`` and random register ready,
-       at widths 32, 64, 128 and 1,024.
+   * - ``test=stalls,kind=narrow`` (seed 1)
+     - Random source gaps, random ``m_axis_tready`` and random register ready.
+       Three frames of 32 by 16, then two of 64 by 32 with the sink ready in
+       10 to 40% of the cycles.
+     - none
+   * - ``test=stalls,kind=wide`` (seed 2)
+     - Random register ready throughout. Two frames of 128 by 16 from a
+       source with 60% gaps, then one of 1,024 by 16 with 20% source gaps
+       and the sink ready in 50 to 90% of the cycles.
      - Line stores overwritten at W = 1,024 (R4), here with the pipeline
        stopped by backpressure
    * - ``test=framing``
@@ -163,10 +171,10 @@ asserted for 16 cycles.
    * - ``test=sweep`` (``kind=core``, ``reg``, ``both``)
      - A reset of one kind at every cycle from the launch of a commit to two
        cycles past the end of its copy, as measured at the start of the run.
-       Each offset checks the registers and commits again, and every fourth
-       offset runs a frame against the model. After a core reset the
-       registers keep their values, so ``kind=core`` undoes only the two
-       registers that each offset changed.
+       Each offset checks the commit's response (``kind=core``), the return
+       of ``s_axis_tready``, the end of the copy and three registers, and
+       then commits again. Offsets 0 and 17 of every 32 run a frame against
+       the model, at both phases of the register clock. See below.
      - R3 and R6
    * - ``test=gains``
      - Five frames of 32 by 16 with known gains. Unity gains with the bin
@@ -175,6 +183,24 @@ asserted for 16 cycles.
        (``FRAME_ERROR`` set, output unchanged); then gains of 3.0, which
        clamp the output at both ends.
      - none
+
+Each offset of a sweep changes the frame height and one knot of ``r2``
+and commits them. The offsets differ only in where the reset falls, so
+the work around the reset is kept short:
+
+* After a core reset the registers keep their values. ``kind=core``
+  therefore commits the two changes and their undoing at alternate offsets,
+  and each offset's commit, which must answer OKAY, is also the commit after
+  the previous offset's reset.
+* After a register reset the registers hold their reset values.
+  ``kind=reg`` and ``kind=both`` write only the width and the height again
+  and commit them on the reset curves. Ahead of a frame of ``kind=reg`` the
+  whole set with the test curves is written, because those frames take the
+  gains of the previous one and show every knot.
+* In ``kind=core`` and ``kind=both`` a frame is the first after a core
+  reset, at unity gains. Its output is compared in full, and a further core
+  reset then cuts off its finisher, whose gains the next offset's reset
+  would drop unseen.
 
 Running
 -------
@@ -192,26 +218,41 @@ Results
 -------
 
 All eleven runs pass on the RTL, and the workload takes every frame at one
-beat a cycle (``bench_gpixel_per_s`` 4.2418 at 943 ps). The runs took 36
-to 38 s together on a loaded machine at first. Beside layout runs they took
-56 s, and 65 s once the ``gains`` run grew (see Mutants), over the 40 s
-limit. They have not been timed on an idle machine since.
+beat a cycle (``bench_gpixel_per_s`` 4.2418 at 943 ps).
 
-=============================  =======
-run                            cycles
-=============================  =======
-``test=workload``              74,042
-``test=frames``                30,338
-``test=config``                36,480
-``test=stalls,seed=1``         77,710
-``test=stalls,seed=2``         76,702
-``test=framing``               25,278
-``test=resets,seed=3``         40,913
-``test=sweep,kind=core``       118,776
-``test=sweep,kind=reg``        155,686
-``test=sweep,kind=both``       167,757
-``test=gains``                 20,310
-=============================  =======
+The ``stalls`` and ``sweep`` runs were shortened to bring the runs under
+the 40 s limit with a margin. Before, both ``stalls`` runs sent the same
+eight frames, which are now split between them, and each sweep ran a
+frame after every fourth offset, let every finisher run out, started with
+two frames, and wrote the whole register set again after every register
+reset. The user CPU times below were taken on the loaded build machine, one run
+at a time, in three passes in which the old and the new runs alternated,
+and are the mean of the three. Sign-off's own figure (``rtl_simulation_s``,
+the runs' wall time under ``-j 4``) fell from 52.6 s to 37.4 s on the same
+machine.
+
+===========================  =======  =======  =======  =======
+run                          cycles            user CPU, s
+---------------------------  ----------------  ----------------
+\                            before   after    before   after
+===========================  =======  =======  =======  =======
+``test=workload``            74,038   74,038   9.67     8.61
+``test=frames``              30,338   30,338   2.39     2.42
+``test=config``              36,496   36,496   3.28     3.05
+``test=stalls``, seed 1      78,324   33,318   6.90     2.07
+``test=stalls``, seed 2      75,952   44,258   7.04     4.19
+``test=framing``             25,280   25,280   1.74     1.85
+``test=resets,seed=3``       39,666   39,666   2.54     2.71
+``test=sweep,kind=core``     118,776  44,838   7.44     2.11
+``test=sweep,kind=reg``      155,888  59,252   9.37     2.67
+``test=sweep,kind=both``     167,873  56,785   9.38     2.65
+``test=gains``               20,310   20,310   1.29     1.54
+total                        822,941  464,579  61.04    33.87
+===========================  =======  =======  =======  =======
+
+The runs whose cycles did not change show how much the machine's load
+moves the times. The three passes gave the new runs 0.50 to 0.61 of the old
+runs' time.
 
 Coverage
 --------
@@ -253,6 +294,11 @@ module             why no input reaches the excluded code
 
 An exclusion matches a whole line, so the slicer's also removes the three
 reachable points of that line, which the runs cover.
+
+The table gives the runs at the time the exclusions were set. With the
+shortened stall and sweep runs, the coverage runs read lines 99.887% and
+branches 100% at the top, and lines 99.858% (lines 110 and 111 of
+``lane_ingress.sv`` are not reached) and branches 100% in the lane.
 
 Four-state check
 ----------------
@@ -343,8 +389,10 @@ Mutants
 -------
 
 The sign-off mutant check at the top catches 26 of 30 drawn mutants (the
-bar is 26) and 19 of 20 in the control draw. Four survivors of those 30
-are left:
+bar is 26) and 19 of 20 in the control draw. The lane's check catches 29 of
+30 and 18 of 20. Both figures were measured on the shortened ``stalls`` and
+``sweep`` runs, and the top's survivors are the same as before. Four
+survivors of the top's 30 are left:
 
 * The stripe's last-word compare held true (``ltm_stripe``) lets the
   stripe take the frame height before the copy ends. Every copy does end

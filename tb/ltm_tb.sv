@@ -117,7 +117,7 @@ module ltm_tb;
 
   // Run options
   string test_name;
-  string sweep_kind;
+  string run_kind;
   real period_ns;
   int seed;
   int errors = 0;
@@ -1285,37 +1285,46 @@ module ltm_tb;
     axi_ready_percent = 50 + random_below(40);
     $display("source gaps %0d%%, sink ready %0d%%, register ready %0d%%", source_gap_percent, sink_ready_percent,
              axi_ready_percent);
-    case_writes();
-    commit();
-    wait_commit_done();
-    repeat (3) begin
-      send_frame();
-    end
-    wait_traffic();
-    sink_ready_percent = 10 + random_below(30);
-    case_writes();
-    commit();
-    wait_commit_done();
-    send_frame();
-    send_frame();
-    wait_traffic();
-    source_gap_percent = 60;
-    sink_ready_percent = 95;
-    case_writes();
-    commit();
-    wait_commit_done();
-    send_frame();
-    send_frame();
-    wait_traffic();
+    if (run_kind == "narrow") begin
+      case_writes();
+      commit();
+      wait_commit_done();
+      repeat (3) begin
+        send_frame();
+      end
+      wait_traffic();
 
-    // Full line stores under backpressure
-    source_gap_percent = 20;
-    sink_ready_percent = 50 + random_below(40);
-    case_writes();
-    commit();
-    wait_commit_done();
-    send_frame();
-    wait_traffic();
+      // Heavy backpressure
+      sink_ready_percent = 10 + random_below(30);
+      $display("cycle %0d: sink ready %0d%%", cycle, sink_ready_percent);
+      case_writes();
+      commit();
+      wait_commit_done();
+      send_frame();
+      send_frame();
+      wait_traffic();
+    end else begin
+      // Sparse source
+      source_gap_percent = 60;
+      sink_ready_percent = 95;
+      $display("cycle %0d: source gaps %0d%%, sink ready %0d%%", cycle, source_gap_percent, sink_ready_percent);
+      case_writes();
+      commit();
+      wait_commit_done();
+      send_frame();
+      send_frame();
+      wait_traffic();
+
+      // Full line stores under backpressure
+      source_gap_percent = 20;
+      sink_ready_percent = 50 + random_below(40);
+      $display("cycle %0d: source gaps %0d%%, sink ready %0d%%", cycle, source_gap_percent, sink_ready_percent);
+      case_writes();
+      commit();
+      wait_commit_done();
+      send_frame();
+      wait_traffic();
+    end
     check_status(FRAME_ERROR, 1'b0);
   endtask
 
@@ -1419,6 +1428,14 @@ module ltm_tb;
     end
   endtask
 
+  // A frame after the register writes that start at the current word
+  function automatic logic frame_follows();
+    if (tag_at(case_at) != TAG_WRITES) begin
+      return 1'b0;
+    end
+    return tag_at(case_at + 1 + int'(cases[case_at][31:0])) == TAG_FRAME;
+  endfunction
+
   // A reset at every cycle of a commit and of the copy that it starts
   task automatic run_sweep();
     logic core;
@@ -1428,12 +1445,11 @@ module ltm_tb;
     int transfer_cycles;
     int offset;
 
-    core = sweep_kind != "reg";
-    registers = sweep_kind != "core";
+    core = run_kind != "reg";
+    registers = run_kind != "core";
     case_writes();
     commit();
     wait_commit_done();
-    send_frame();
     send_frame();
     wait_traffic();
 
@@ -1471,13 +1487,23 @@ module ltm_tb;
       wait_input_ready();
       wait_commit_done();
       case_reads();
-      case_writes();
-      commit();
-      wait_commit_done();
+
+      // Commit the set again, which the core sweep does only ahead of a frame
+      if (registers || frame_follows()) begin
+        case_writes();
+        commit();
+        wait_commit_done();
+      end
       if (tag_at(case_at) == TAG_FRAME) begin
         $display("cycle %0d: offset %0d", cycle, offset);
         send_frame();
         wait_traffic();
+
+        // Cut off the finisher, whose gains the next core reset drops unseen
+        if (core) begin
+          reset(1'b1, 1'b0);
+          wait_input_ready();
+        end
       end
       offset++;
     end
@@ -1664,10 +1690,14 @@ module ltm_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    if (!$value$plusargs("kind=%s", sweep_kind)) begin
-      sweep_kind = "core";
+    if (!$value$plusargs("kind=%s", run_kind)) begin
+      run_kind = test_name == "stalls" ? "narrow" : "core";
     end
-    file = test_name == "sweep" ? {"tests/cases/sweep_", sweep_kind, ".hex"} : {"tests/cases/", test_name, ".hex"};
+    if (test_name == "sweep" || test_name == "stalls") begin
+      file = {"tests/cases/", test_name, "_", run_kind, ".hex"};
+    end else begin
+      file = {"tests/cases/", test_name, ".hex"};
+    end
     for (int i = 0; i < CASE_WORDS; i++) begin
       cases[i] = {TAG_END, 64'd0};
     end

@@ -305,16 +305,20 @@ def register_addresses():
     return addresses
 
 
-def stalls():
-    cases = Cases("stalls")
-    cases.config(32, 16, CURVES_A)
-    cases.commit()
-    for seed in (0x401, 0x402, 0x403):
-        cases.frame(m.KIND_TEXTURE, seed, TEXTURE_FINE)
-    cases.config(64, 32, CURVES_B)
-    cases.commit()
-    cases.frame(m.KIND_TEXTURE, 0x404, TEXTURE_FINE)
-    cases.frame(m.KIND_TEXTURE, 0x405, TEXTURE_ROUGH)
+def stalls(kind):
+    """Narrow stripes under heavy backpressure, or wide ones behind a sparse source."""
+    cases = Cases(f"stalls_{kind}")
+    if kind == "narrow":
+        cases.config(32, 16, CURVES_A)
+        cases.commit()
+        for seed in (0x401, 0x402, 0x403):
+            cases.frame(m.KIND_TEXTURE, seed, TEXTURE_FINE)
+        cases.config(64, 32, CURVES_B)
+        cases.commit()
+        cases.frame(m.KIND_TEXTURE, 0x404, TEXTURE_FINE)
+        cases.frame(m.KIND_TEXTURE, 0x405, TEXTURE_ROUGH)
+        return cases
+
     cases.config(128, 16, CURVES_A)
     cases.commit()
     cases.frame(m.KIND_TEXTURE, 0x406, TEXTURE_ROUGH, CRC)
@@ -409,9 +413,14 @@ def resets():
 
 
 SWEEP_OFFSETS = 160
-SWEEP_FRAME_EVERY = 4
 SWEEP_CHANGES = [(m.ADDR_HEIGHT, 32), (m.ADDR_CURVE[2] + 12, 77)]
 SWEEP_RESTORE = [(m.ADDR_HEIGHT, 16), (m.ADDR_CURVE[2] + 12, CURVES_A[2][3])]
+SWEEP_GEOMETRY = [(m.ADDR_WIDTH, 32), (m.ADDR_HEIGHT, 16)]
+
+
+def sweep_frame(offset):
+    """A frame after every sixteenth offset, at both phases of the register clock."""
+    return offset % 32 in (0, 17)
 
 
 def sweep(kind):
@@ -420,31 +429,47 @@ def sweep(kind):
     cases.config(32, 16, CURVES_A)
     cases.commit()
     cases.frame(m.KIND_TEXTURE, 0x701, TEXTURE_FINE, CRC)
-    cases.frame(m.KIND_TEXTURE, 0x702, TEXTURE_FINE, CRC)
     cases.commit()
+    changed = False
     for offset in range(SWEEP_OFFSETS):
-        cases.writes(SWEEP_CHANGES)
+        with_frame = sweep_frame(offset)
+
+        # A core reset keeps the registers, so the core sweep commits the two
+        # changes and their undoing in turn
+        cases.writes(SWEEP_RESTORE if changed else SWEEP_CHANGES)
+        changed = kind == "core" and not changed
         if kind in ("reg", "both"):
             cases.reset_registers()
         if kind in ("core", "both"):
             cases.reset_core()
         cases.reads([m.ADDR_WIDTH, m.ADDR_HEIGHT, m.ADDR_CURVE[2] + 12])
 
-        # Registers that kept their values need only the two changes undone
+        # After a register reset only the geometry is set again, on the reset
+        # curves, except ahead of a frame of the register sweep, which sees
+        # the curves through its gains
         if kind == "core":
-            cases.writes(SWEEP_RESTORE)
-        else:
+            if with_frame:
+                cases.writes(SWEEP_RESTORE if changed else [])
+                changed = False
+        elif kind == "reg" and with_frame:
             cases.config(32, 16, CURVES_A)
-        cases.commit()
-        if offset % SWEEP_FRAME_EVERY == 0:
+        else:
+            cases.writes(SWEEP_GEOMETRY)
+        if kind != "core" or with_frame:
+            cases.commit()
+        if with_frame:
             cases.frame(m.KIND_TEXTURE, 0x710 + offset, TEXTURE_FINE, CRC)
+
+            # The bench cuts the finisher off with a core reset
+            if kind != "reg":
+                cases.reset_core()
     return cases
 
 
 def main():
     m.selftest()
     os.makedirs(CASES, exist_ok=True)
-    runs = [workload, frames, config_run, stalls, framing, resets,
+    runs = [workload, frames, config_run, lambda: stalls("narrow"), lambda: stalls("wide"), framing, resets,
             lambda: sweep("core"), lambda: sweep("reg"), lambda: sweep("both")]
     for run in runs:
         run().save()
