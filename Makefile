@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all test bench cases ci ci-rtl ci-flow clean
+.PHONY: all test bench cases ci ci-rtl ci-rtl-lane ci-rtl-top ci-flow clean
 
 all: ci
 
@@ -23,16 +23,20 @@ include flow/flow.mk
 
 LANE_PLACED = build/flow/lane/results/asap7/ltm_lane/base/3_place.odb
 TOP_NETLIST = build/flow/top/results/asap7/ltm_top/base/1_2_yosys.v
-CI_RTL_CHECKS = lock,design,bench,mutants
+CI_RTL_CHECKS = lock,design,bench,mutants,coverage
 
 # Run what continuous integration runs
-# The RTL checks and the flow run side by side; the flow's stages keep their
-# own order.
+# The RTL checks of both levels and the flow run side by side; the flow's
+# stages keep their own order.
 ci:
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-rtl ci-flow
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-rtl-lane ci-rtl-top ci-flow
 
-ci-rtl:
+ci-rtl: ci-rtl-lane ci-rtl-top
+
+ci-rtl-lane:
 	$(SIGNOFF) run signoff/ltm_lane.toml --only $(CI_RTL_CHECKS) -j 4 --out build/ci/lane-rtl
+
+ci-rtl-top:
 	$(SIGNOFF) run signoff/ltm_top.toml --only $(CI_RTL_CHECKS) -j 4 --out build/ci/top-rtl
 
 # The floorplan check reads the lane after its scan stage, which holds the

@@ -88,7 +88,7 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design, bench and mutant checks of both levels, lane synthesis and placement, top synthesis, the early constraint checks of both levels and the floorplan check |
+| `make ci` | the test command of continuous integration: lock, design, bench, mutant and coverage checks of both levels, lane synthesis and placement, top synthesis, the early constraint checks of both levels and the floorplan check |
 | `make bench` | lock, design and bench checks of both levels |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make lane-place`, `make top-place` | the flow through placement; each stage reruns only when its inputs' content changes |
