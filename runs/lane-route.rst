@@ -556,3 +556,57 @@ conflict in the ECO, whose new nets have no wires. Both come from the port
 registers' late clock, which the tree stage has to bring to the mean. The
 port-register spread is unchanged, as the studies above expected.
 
+lane-eco-4: a second ECO round on extracted wires
+-------------------------------------------------
+
+lane-eco-4 adds a second ECO round (``flow/eco_round.tcl``) to lane-eco-3's
+database. It extracts the first round's routing, so that only its own new
+nets are timed without wires, repairs setup 5 ps above 0 without removing
+buffers, repairs hold with the first round's checks, and puts each new hold
+buffer at its load's pin. Its session read lane-eco-3 within 2.1 ps of
+sign-off before any repair (setup -55.1 ps against -57.2 ps, hold -6.7 ps
+against -5.9 ps):
+
+::
+
+    eco round: before repair
+    worst slack max -55.1
+    worst slack min -6.7
+    eco round: after setup repair
+    worst slack max -3.7
+    eco round: 170 hold buffers added, 169 moves next to their loads
+    eco round: 191 cells added, resized or moved; 89735 nets routed again
+
+Setup repair resized 23 cells (16 by Vt), swapped pins on 33 and cloned 2;
+``u_exchange.rx_e_tag[7]`` went from -55.1 to met by sizing its hold
+buffers. A first try that routed only the nets of the 191 changed cells met
+953,487 markers at 30% of the detailed router's first iteration, so the
+round routes every signal net again from the global route, as the first
+round does: 95 minutes at 8 threads and 30.9 GB, ending without markers.
+
+The whole sign-off run (``signoff run signoff/ltm_lane.toml --record -j
+4``) compares as follows:
+
+==========================  ==================  ==================
+figure                      lane-eco-3          lane-eco-4
+==========================  ==================  ==================
+setup at SS                 -57.2 ps, 57 ends   -20.3 ps, 4 ends
+hold, worst of both modes   -5.9 ps (SS)        +8.4 ps (FF)
+port registers at SS        57.3 ps, 90 over    57.8 ps, 90 over
+port registers at TT        48.5 ps, 21 over    48.5 ps, 19 over
+==========================  ==================  ==================
+
+Every hold miss and every input setup miss is gone. Four setup endpoints
+are left:
+
+* the read of ``u_splat`` bank 2 into ``u_finisher.row_blur1[25]`` at
+  -20.3 ps, ``row_blur1[26]`` at -8.5 ps and ``row_blur0[25]`` at -3.6 ps.
+  The bank's read clock comes late, from ``clkbuf_leaf_6_clk``, which drives
+  four SRAM clock pins over 104.3 fF at 186 ps of slew at SS; the
+  SRAM's clock-to-output is then 239.8 ps;
+* ``u_slicer.west_copied`` into the enable of ``u_pyramid.u_lower_gate`` at
+  -11.9 ps.
+
+The port-register spread is unchanged, since neither round changes the
+clock tree beyond the first round's moves.
+
