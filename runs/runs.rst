@@ -56,6 +56,8 @@ top-route-8            routed, ECO   -262.6    -1.09        n/a     0         0 
 top-route-8            sign-off      -24.4     not read     +9.9    0         0      whole run, drc sampled
 lane-eco-4             ECO round     -3.7      not read     +10.0   0         0      191 cells changed
 lane-eco-4             sign-off      -20.3     -0.04        +8.4    0         0      both modes, 3 corners
+top-route-9            routed, ECO   -149.5    -0.61        n/a     0         0      scan_en free in flow
+top-route-9            sign-off      +54.6     0            +8.7    0         0      no drc in this run
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:

@@ -408,3 +408,56 @@ wires, as in the lane, for the setup miss, and the divider placed by the
 clock port buffer in the tree stage. The ``u_xchg`` leaves and the IR drop
 have no fix yet.
 
+top-route-9: the top on lane-eco-4
+-----------------------------------
+
+top-route-9 was built from the floorplan on lane-eco-4's views, with three
+changes from top-route-8: the M7 supply pairs stand 5.4 um apart in place of
+10.8 um, the tree stage places the register-clock divider by the clock port
+buffer, and a second ECO round follows the first on the first round's
+extracted wires. The first round changed 167 cells and left one hold
+endpoint (RSZ-0064, ``u_regs.curve0[22]/SI`` at -39.8 ps with its tighter
+checks). The second round read setup -193.9 ps and hold -36.4 ps on the free
+``scan_en`` and that same scan link, changed 43 cells (22 slew buffers, 7
+resized, 16 hold buffers placed at their loads), left the same endpoint,
+and routed 17,547 nets again in 17 minutes without markers.
+
+A sign-off run of every group but drc, coverage and mutants
+(``signoff run signoff/ltm_top.toml --only ... --record -j 4``, 12.5
+minutes) passed slack, clocks, ir and electrical. Its only failures were
+the pending rows of top-route-8, whose misses are gone; the rows were
+removed. drc ran on its own (``--only drc --out build/signoff/top-drc``).
+Coverage and mutants ran on the same RTL and testbench in CI.
+
+=========================  ===================  ===================
+figure                     top-route-8          top-route-9
+=========================  ===================  ===================
+setup at SS                -24.4 ps             +54.6 ps
+hold, worst mode           +9.9 ps              +8.7 ps (FF)
+clock slew at TT           76.7 ps, 4 over      18.4 ps, 0 over
+VSS drop                   1.5%                 1.2173%
+VDD drop                   not read             1.0546%
+port registers at SS       not read             20.1 ps, 0 of 140
+=========================  ===================  ===================
+
+The worst setup path is again ``scan_in[7]`` into ``u_lane1/scan_in[3]``,
+now with 54.6 ps to spare, and the worst hold is a scan link at FF. The
+top's own groups now pass; ``levels`` stays open while the lane's run is
+open.
+
+The own checks on top-route-9 with lane-eco-4 (``make -k
+post-layout-checks`` and ``make scan-shift``):
+
+* flat timing fails on setup only: -31.0 ps at SS in functional mode on 21
+  endpoints, from ``scan_in`` into the lanes' first scan flops (the lane's
+  flop is clocked 63 ps before the top's reference register); between
+  registers the worst is the lane's own -20.3 ps. Hold is met in both modes
+  (+1.2 ps at FF), where top-route-7 read -17.4 ps.
+* clock insertion fails: core clock mean 603.7 ps at SS, skew 675.6 ps (the
+  divider at 31.5 ps to lane SRAM clocks at 707.1 ps), 8,947 sinks outside
+  545 to 645 ps; register clock 721.0 ps, skew 14.0 ps, passes.
+* hold buffers pass (top 3.78%, lane 7.77%), as do the SLVT share (top
+  0.79%, lane 2.50%), utilization (lane 55.96%) and every channel.
+* the scan shift simulation passes on all 18 chains (34 minutes beside the
+  other runs).
+
