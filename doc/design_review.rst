@@ -121,7 +121,8 @@ test or run that covers it. A row whose test has not yet landed says so.
        In lane-eco-2 (538 ECO hold buffers) the lane's check passes at
        7.55% and functional hold at FF misses by 3.1 ps; with the top's
        flops padded to the plan's insertion (top-route-7) the top's check
-       passes at 3.74%
+       passes at 3.74%. In lane-eco-4 the lane's check passes at 7.77% and the
+       top's (top-route-9) at 3.78%, with hold met at every corner
    * - R13
      - The later register-clock insertion makes every core-to-register path
        hold-critical, and lane clocks run late against padded stations.
@@ -137,7 +138,9 @@ test or run that covers it. A row whose test has not yet landed says so.
        clock at 706 ps at SS) flat timing misses functional hold by 3.1 ps
        at FF inside the lanes, as the lane alone does, and shift-mode hold
        by 17.4 ps at FF from the register block into ``u_cfg_bcast``, as
-       the top's own sign-off does; the finding stands open
+       the top's own sign-off does. With top-route-9 and lane-eco-4 flat
+       hold is met in both modes (+1.2 ps at FF); the finding is met by
+       that run
    * - S1
      - The AXI4-Lite inputs are launched by the master's core-clock flops
        at the core insertion delay but captured at the later register-clock

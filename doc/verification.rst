@@ -693,3 +693,28 @@ clock insertion and skew    core mean 598.4 ps, skew 654.5 ps;   FAIL
 The worst flat paths between registers are the worst flat paths overall:
 the lanes' own setup and hold misses and the top's shift-mode hold miss
 into ``u_cfg_bcast``. The scan shift simulation was not run again.
+
+On lane-eco-4 and top-route-9 (the same checks, and ``make scan-shift``):
+
+==========================  ===================================  =======
+check                       lane-eco-4 and top-route-9           result
+==========================  ===================================  =======
+hold-buffer area, lane      15,431 buffers, 901.8 of 11,604.7    PASS
+                            um2, 7.77%
+hold-buffer area, top       1,577 buffers, 93.9 of 2,488.0 um2,  PASS
+                            3.78%
+SLVT share                  lane 2.50%, top 0.79%                PASS
+utilization, lane           55.96% of the outline                PASS
+channels                    lane 9, top 8 within their limits    PASS
+flat timing                 setup -31.0 ps at SS (functional);   FAIL
+                            hold met, +1.2 ps at FF
+clock insertion and skew    core mean 603.7 ps, skew 675.6 ps;   FAIL
+                            register clock skew 14.0 ps
+scan shift                  18 chains                            PASS
+==========================  ===================================  =======
+
+The flat setup misses run from ``scan_in`` into the lanes' first scan flops
+in functional mode, since a lane's flop there is clocked 63 ps before the
+top's reference register. Between registers the worst flat path is the
+lane's own -20.3 ps. The scan shift simulation ran on the scan stage's
+netlists.
