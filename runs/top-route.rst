@@ -426,7 +426,10 @@ A sign-off run of every group but drc, coverage and mutants
 (``signoff run signoff/ltm_top.toml --only ... --record -j 4``, 12.5
 minutes) passed slack, clocks, ir and electrical. Its only failures were
 the pending rows of top-route-8, whose misses are gone; the rows were
-removed. drc ran on its own (``--only drc --out build/signoff/top-drc``).
+removed. drc ran on its own (``--only drc --out build/signoff/top-drc``,
+84 minutes) and passes on 344 of the die's 1,716 windows; 215,205 markers
+lie in 17 rules that stock blocks break too and are not judged (186,719 in
+16 rules in top-route-8, before the denser M7 grid).
 Coverage and mutants ran on the same RTL and testbench in CI.
 
 =========================  ===================  ===================
