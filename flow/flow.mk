@@ -89,7 +89,7 @@ KEY_top-synth := $(call content_hash,$(TOP_RTL) $(TOP_SDC) flow/top/config.mk fl
 KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth) $(KEY_lane-views))
 KEY_top-place := $(call content_hash,flow/top/place.mk,$(KEY_top-floorplan))
 KEY_top-scan := $(call content_hash,flow/scan.tcl,$(KEY_top-place))
-KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/pre_cts.tcl flow/top/trunk.tcl flow/top/post_cts.tcl flow/top/clock_measure.tcl,$(CTS_DONT_USE) $(KEY_top-scan))
+KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/pre_cts.tcl flow/top/trunk.tcl flow/top/post_cts.tcl flow/top/post_grt.tcl flow/top/clock_measure.tcl,$(CTS_DONT_USE) $(KEY_top-scan))
 KEY_top-grt := $(KEY_top-cts)
 KEY_top-route := $(KEY_top-cts)
 KEY_top-eco := $(call content_hash,flow/eco.tcl flow/eco_common.tcl flow/top/eco.mk,$(TOP_ECO_DONT_USE) $(KEY_top-route))
@@ -280,13 +280,17 @@ $(FLOW_BUILD)/top-route.done: $(FLOW_BUILD)/top-route.key $(FLOW_BUILD)/top-grt.
 
 $(FLOW_BUILD)/top-eco.done: $(FLOW_BUILD)/top-eco.key $(FLOW_BUILD)/top-route.done
 	@echo "flow: top ECO on $(TOP_RESULTS)/5_2_route_drt.odb"
-	$(ORFS_TOP_ECO) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_TOP_ECO) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" CORNERS=fast \
+	  LTM_ECO_REG_HOLD_UNCERTAINTY=$$(cat $(TOP_RESULTS)/reg_clock_hold_fast.txt) \
+	  run RUN_SCRIPT=$(LTM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb
 	@cp $< $@
 
 $(FLOW_BUILD)/top-eco-round.done: $(FLOW_BUILD)/top-eco-round.key $(FLOW_BUILD)/top-eco.done
 	@echo "flow: top second ECO round on $(TOP_RESULTS)/5_2_route_eco1.odb"
-	$(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/top/eco_round.mk WORK_HOME=$(FLOW_BUILD)/top LANE_VIEWS=$(LANE_RESULTS) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" run RUN_SCRIPT=$(LTM_ROOT)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_eco_round
+	$(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/top/eco_round.mk WORK_HOME=$(FLOW_BUILD)/top LANE_VIEWS=$(LANE_RESULTS) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" CORNERS=slow \
+	  LTM_ECO_REG_HOLD_UNCERTAINTY=$$(cat $(TOP_RESULTS)/reg_clock_hold_slow.txt) \
+	  run RUN_SCRIPT=$(LTM_ROOT)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_eco_round
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@cp $< $@
 

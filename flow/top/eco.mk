@@ -14,14 +14,19 @@ export LTM_ECO_BLOCK_HOLD_UNCERTAINTY = 14
 
 # Hold from the register clock in the shift mode
 # In the shift mode clk passes the register-clock multiplexer directly, not
-# through the divider flop. In top-route-7 hold from u_regs into u_cfg_bcast
-# read 32.9 ps worse in the shift mode than in the functional mode at FF,
-# on each of the three paths compared (ack_request +15.5 against -17.4 ps), 38.9 ps at
-# TT and 23.7 ps at SS. The ECO's hold checks from reg_clk to core_clk take
-# the SDC's 8 ps and that difference at FF (flow/eco.tcl). TT, which the
-# flow does not time, read 31 ps more functional hold slack than FF on these
-# paths, which covers its 6 ps larger difference.
-export LTM_ECO_REG_HOLD_UNCERTAINTY = 41
+# through the divider flop, so hold from u_regs into the core clock is
+# tighter there than in the functional mode by the divider's path. The ECO's
+# hold checks from reg_clk to core_clk take the constraints' 8 ps and that
+# lead at the session's corner, which the clock tree stage measures and
+# writes for each corner (LTM_ECO_REG_HOLD_UNCERTAINTY, set by the flow).
+
+# Sessions of one corner
+# With both corners loaded, OpenSTA gives the register clock a single source
+# latency for both, so hold between the core clock and the register clock is
+# wrong by about 250 ps at one corner or the other. The first round runs at
+# FF alone, for hold, and the second at SS alone, for setup, slew and hold,
+# so that setup at SS has the last word (make variable CORNERS, set by the
+# flow for each round).
 
 # Slew margin of the ECO
 # The ECO repairs slew on the wires of the detailed route before its own, and

@@ -185,6 +185,12 @@ puts [format "post_cts: scan clock input on %s at %.1f ps at slow, aimed at %.1f
   [get_full_name $best_net] [clock_arrival $scan_pin slow] $scan_target]
 
 # Report the clock plan
+# The register clock leads the shift mode's by the divider's path, so hold
+# from it into the core clock is that much tighter in the shift mode than the
+# functional session shows. The routed-database ECO times each corner in a
+# session of its own and takes the lead at that corner, with the constraints'
+# hold uncertainty, as its hold uncertainty from reg_clk to core_clk. Each
+# corner's value goes to a file that the ECO stages read.
 foreach corner {slow fast} {
   set lanes [lane_register_arrival $corner]
   set core [mean_clock_arrival core_clk $corner]
@@ -194,6 +200,11 @@ foreach corner {slow fast} {
   set shift [expr {[clock_arrival $scan_pin $corner] + $multiplexer + $tree}]
   puts [format "post_cts: %s lanes %.1f, top core %.1f, divider %.1f, register clock %.1f, register clock in shift mode %.1f ps" \
     $corner $lanes $core $divider $register $shift]
+  set uncertainty [expr {round($::env(LTM_SDC_HOLD_UNCERTAINTY) + max(0.0, $register - $shift))}]
+  set file [open $::env(RESULTS_DIR)/reg_clock_hold_$corner.txt w]
+  puts $file $uncertainty
+  close $file
+  puts "post_cts: $corner hold uncertainty from reg_clk to core_clk for the ECO: $uncertainty ps"
 }
 
 # Read the constraints again on the padded tree
@@ -205,21 +216,33 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Give the register clock the slow corner's source latency
-# With both corners loaded, the register clock's source latency runs from the
-# fast corner's early arrival to the slow corner's late one, about 330 ps
-# apart with the divider in the core window, and repair pads hundreds of paths
-# out of the register block against that spread. The slow corner's late
-# latency is set instead, as one value, for this stage and the global route,
-# which reads the constraints that this stage writes. One value keeps paths
-# between register-clock flops free of a spread that the reconvergence credit
-# would not remove. Hold into the register clock is then exact at SS and
-# about 330 ps pessimistic at FF, and setup into it is about 65 ps optimistic
-# at SS, the derate that the single value leaves out. Paths out of it are
-# timed late, where they launch well after the core flops in any case.
-set output [get_pins -of_objects $mux -filter "name == Y"]
-set source_latency [clock_arrival $output slow reg_clk late]
-set_clock_latency -source $source_latency [get_clocks reg_clk]
-puts [format "post_cts: register clock source latency %.1f ps" $source_latency]
+# With both corners loaded, OpenSTA gives the register clock one source
+# latency at the multiplexer output for both corners, the fast corner's early
+# arrival and the slow corner's late one, about 330 ps apart. Setup takes the
+# slow corner's early and late arrivals, which is exact at SS. Hold takes
+# their mean as one value, so that paths between register-clock flops see no
+# spread that the reconvergence credit would not remove. Hold between the
+# core clock and the register clock cannot be timed at both corners with any
+# one latency: in a trial on top-route-9's placement the slow corner's late
+# arrival made it about 250 ps pessimistic at FF, and the repair put a chain
+# of 40 hold buffers before u_clkrst.reg_reset_n, which then missed setup at
+# SS by 157 ps. Those hold checks are left out of this stage and of the
+# global route, which reads the constraints that this stage writes, and the
+# ECO repairs them in its sessions of one corner each.
+# The register clock's own arrival at the multiplexer output is the mixed
+# one, so the slow corner's is taken from the core clock at the
+# multiplexer's select input and the multiplexer's delay at SS.
+set select [get_pins -of_objects $mux -filter "name == B1"]
+set multiplexer [lindex [register_path slow $divider_pin $mux] 1]
+set early [expr {[clock_arrival $select slow core_clk early] + $multiplexer}]
+set late [expr {[clock_arrival $select slow core_clk late] + $multiplexer}]
+set_clock_latency -source -max -early $early [get_clocks reg_clk]
+set_clock_latency -source -max -late $late [get_clocks reg_clk]
+set_clock_latency -source -min [expr {($early + $late) / 2.0}] [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+puts [format "post_cts: register clock source latency %.1f ps early and %.1f ps late for setup, %.1f ps for hold" \
+  $early $late [expr {($early + $late) / 2.0}]]
 
 # Repair setup and hold
 # HB1xp67 is freed in this stage's list of barred cells, for hold repair.

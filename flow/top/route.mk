@@ -6,6 +6,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export PRE_CTS_TCL = $(LTM_ROOT)/flow/top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTM_ROOT)/flow/top/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LTM_ROOT)/flow/top/post_grt.tcl
 export LTM_ROOT
 export LTM_SDC := $(SDC_FILE)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -63,6 +64,10 @@ export LTM_DIVIDER_INVERTER = INVx3_ASAP7_75t_L
 export LTM_MUX_CELL = AO22x2_ASAP7_75t_L
 export LTM_DIVIDER_LEAD = 50
 export LTM_DIVIDER_LAG = 35
+
+# The common constraints' hold uncertainty, which the ECO's hold check from
+# reg_clk to core_clk adds to the register clock's lead in the shift mode
+export LTM_SDC_HOLD_UNCERTAINTY = 8
 
 # Repair margins
 export HOLD_SLACK_MARGIN = 10
