@@ -41,7 +41,9 @@ test or run that covers it. A row whose test has not yet landed says so.
        register reset is retimed by one register-clock flop.
      - bench runs ``resets`` and ``sweep`` (16-cycle resets alone and
        together, from random states, at every cycle of a copy): pass;
-       four-state Icarus script: not yet written
+       four-state Icarus check (``make xcheck``): pass, 0 cycles with an
+       unknown control output over 3,453 cycles with both resets, a frame
+       and a release of each domain's reset after it
    * - R4
      - At W = 1,024 every line store is full, and row ``n`` overwrites row
        ``n - 6`` before the collapse has read it.

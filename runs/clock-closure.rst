@@ -133,6 +133,54 @@ the multiplexer, 113 to 120 ps in its tree), so 714 +/- 50 ps needs the
 divider at 555 ps at the latest, which the core window allows only at its
 early edge.
 
+Hold across the core and register clocks
+----------------------------------------
+
+With both corners loaded, OpenSTA gives the register clock one source
+latency at the multiplexer output for both corners. A session of
+top-route-9's trial tree read it as:
+
+===============  =========================  ==============================
+session          reg_clk at the multiplexer  u_regs.ar_word register clock
+===============  =========================  ==============================
+SS alone         611.1 to 691.6 ps          721.8 to 826.2 ps
+FF alone         355.2 to 399.7 ps          425.0 to 483.1 ps
+both, at FF      355.2 to 691.6 ps          425.0 to 775.0 ps
+===============  =========================  ==============================
+
+The trial's tree stage had set the slow corner's late arrival as the one
+source latency, which left hold from the core clock into the register
+clock about 250 ps pessimistic at FF. Its repair put 40 hold buffers in a
+chain before u_clkrst.reg_reset_n, which then missed setup by 104.4 ps at SS
+in a session of that corner alone on the global route's wire estimate
+(157.2 ps on the placement's).
+
+The tree stage (flow/top/post_cts.tcl) now gives setup the slow corner's
+early and late arrivals, taken from the core clock at the multiplexer's
+select input, and leaves hold between the two clocks out of its repair and
+of the global route's. The global route puts those checks back in the
+constraints that it writes (flow/top/post_grt.tcl). The first ECO round
+runs at FF alone and the second at SS alone. Each takes the register
+clock's lead over the shift mode's at its corner, with the constraints'
+8 ps, as its hold uncertainty from reg_clk to core_clk (101 ps at FF and
+176 ps at SS in the trial below), in place of the stale 41 ps.
+
+A second trial on the same placement with lane-eco-4's views, timed one
+corner a session on the global route's wire estimate:
+
+============  ===========================  ==============================
+mode, corner  setup                        worst hold
+============  ===========================  ==============================
+func, SS      met, no negative slack       -222.6 ps, core clock into u_regs
+func, FF      met                          -102.7 ps, core clock into u_regs
+shift, SS     met                          -32.1 ps, u_regs.curve0[22]/SI
+shift, FF     met                          -37.9 ps, u_regs into u_cfg_bcast
+============  ===========================  ==============================
+
+Every hold miss in the table lies between the two clocks and is left to the
+ECO rounds. The register clock came to 764.5 ps at SS (divider at
+549.0 ps, 215.4 ps behind it) and 438.3 ps at FF.
+
 Open
 ----
 
@@ -142,10 +190,6 @@ Open
   about 165 ps or those branches come forward in the lane's tree stage.
 * The register clock's window depends on the divider's place in the core
   window; no routed run shows it yet.
-* With both corners loaded, OpenSTA gives the register clock one mixed
-  source latency, so repair over-pads paths into the register block at the
-  clock tree and global route stages; the top's trial missed setup by up to
-  104 ps at SS after global route on those paths.
 * The lane's second ECO round, its sign-off, the top's rebuild on it, and
   the clock insertion check across both levels have not been run. The
   first round's figures are on its own session's wires, where the nets that
