@@ -62,6 +62,7 @@ lane-eco-5             clock tree    0.0       not read     +10.0   n/a       n/
 lane-eco-5             global route  -18.6     not read     n/a     0         n/a    new clock plan
 lane-eco-5             routed        -16.4     not read     +0.5    0         6      extracted, before ECO
 lane-eco-5             ECO, routed   +15.1     not read     +10.0   0         0      1,180 cells changed
+lane-eco-5             ECO round     +7.9      not read     +10.0   0         0      90 cells changed
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:
