@@ -92,7 +92,7 @@ KEY_top-scan := $(call content_hash,flow/scan.tcl,$(KEY_top-place))
 KEY_top-cts := $(call content_hash,flow/top/route.mk flow/pre_cts.tcl flow/top/pre_cts.tcl flow/top/trunk.tcl flow/top/post_cts.tcl flow/top/post_grt.tcl flow/top/clock_measure.tcl,$(CTS_DONT_USE) $(KEY_top-scan))
 KEY_top-grt := $(KEY_top-cts)
 KEY_top-route := $(KEY_top-cts)
-KEY_top-eco := $(call content_hash,flow/eco.tcl flow/eco_common.tcl flow/top/eco.mk,$(TOP_ECO_DONT_USE) $(KEY_top-route))
+KEY_top-eco := $(call content_hash,flow/eco.tcl flow/eco_common.tcl flow/top/eco.mk flow/top/eco_constraints.tcl,$(TOP_ECO_DONT_USE) $(KEY_top-route))
 KEY_top-eco-round := $(call content_hash,flow/eco_round.tcl flow/eco_common.tcl flow/top/eco_round.mk,$(KEY_top-eco))
 KEY_top-final := $(KEY_top-eco-round)
 

@@ -28,6 +28,13 @@ export LTM_ECO_BLOCK_HOLD_UNCERTAINTY = 14
 # so that setup at SS has the last word (make variable CORNERS, set by the
 # flow for each round).
 
+# Constraints of the ECO
+# The rounds read the top's constraints through flow/top/eco_constraints.tcl,
+# which takes the clock tree stage's stand-in latency of the register clock
+# off again.
+export LTM_TOP_SDC := $(SDC_FILE)
+export LTM_SDC := $(LTM_ROOT)/flow/top/eco_constraints.tcl
+
 # Slew margin of the ECO
 # The ECO repairs slew on the wires of the detailed route before its own, and
 # then routes every net again. In top-route-7 the ECO read 263 ps of slew at

@@ -1,0 +1,11 @@
+# Top ECO constraints
+
+# The ECO rounds time one corner a session, where OpenSTA gives the register
+# clock its own propagated latency. The constraints that they load from the
+# global route carry the clock tree stage's stand-in source latency of the
+# register clock, taken from the slow corner (flow/top/post_cts.tcl), and
+# reading the constraints again keeps it. In the first round on the top
+# rebuilt on lane-eco-5 it made hold into the register block read -341.9 ps
+# at FF, against -82.0 ps without it on the same database, so it is removed.
+source $::env(LTM_TOP_SDC)
+unset_clock_latency -source [get_clocks reg_clk]
