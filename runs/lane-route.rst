@@ -608,7 +608,70 @@ are left:
 The port-register spread is unchanged, since neither round changes the
 clock tree beyond the first round's moves.
 
-The picture shows lane-eco-4 from its final GDS (``make pictures``). The
+
+Lane-eco-5: the clock plan, signed off
+--------------------------------------
+
+lane-eco-5 is the lane rebuilt from its clock tree stage on the clock plan
+(flow/lane/clock_plan.tcl; the tree and its classes are in the record of
+the clock structure of both levels). It was routed in five detailed-route
+iterations, then both ECO rounds ran. The second round read setup -3.5 ps
+and hold +3.3 ps on the first round's extracted wires:
+
+::
+
+    eco round: before repair
+    worst slack max -3.5
+    worst slack min 3.3
+    eco round: after setup repair
+    worst slack max 7.9
+    eco round: 88 hold buffers added, 88 moves next to their loads
+    eco round: 90 cells added, resized or moved
+    eco round: 84366 nets routed again
+
+The reroute took 79 minutes at 8 threads and ended without markers. A
+session on the final database with its SPEF read, from the lane's clock
+pin:
+
+=======  =====  ==========================  ==========================
+class    count  SS (ps)                     FF (ps)
+=======  =====  ==========================  ==========================
+ungated  2,957  422.3 to 452.8, mean 436.3  244.6 to 268.8, mean 255.0
+port     483    422.6 to 452.9, mean 435.8  245.7 to 268.4, mean 255.6
+gated    7,367  417.6 to 480.6, mean 443.2  241.3 to 279.6, mean 258.1
+SRAM     28     401.0 to 424.5, mean 410.6  230.7 to 250.7, mean 239.7
+=======  =====  ==========================  ==========================
+
+The whole sign-off run (``signoff run signoff/ltm_lane.toml --record -j
+4``, 42 minutes beside the top's flow) ended:
+
+::
+
+    PASS  slack        36 of 36 items passed, 960 s
+    PASS  clocks       10 of 10 items passed, 1491 s
+    PASS  drc          3 of 3 items passed, 2335 s
+    PASS  mutants      4 of 4 items passed, 2534 s
+    SIGNOFF PASS ltm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==================  ======================
+figure                      lane-eco-4          lane-eco-5
+==========================  ==================  ======================
+setup at SS                 -20.3 ps, 4 ends    +0.9 ps
+hold, worst of both modes   +8.4 ps (FF)        +9.7 ps (FF)
+port registers at SS        57.8 ps, 90 over    29.3 ps, none over
+port registers at TT        48.5 ps, 19 over    16.2 ps, none over
+clock slew at TT            not read            42.3 ps (at most 60)
+IR drop, VDD and VSS        passes              0.486% and 0.490%
+cell area                   11,604.7 um2        11,279.7 um2
+==========================  ==================  ======================
+
+The worst setup path is ``u_remap.u_curve2.result[9]`` into
+``u_slicer.u_interp.delta1[49]`` (+0.9 ps); the SRAM read paths of
+lane-eco-4 no longer bind. The two pending rows of the lane (slack and
+clocks) were taken out before this run, since the run before it, stopped
+after its timing groups, found nothing under them.
+
+The picture shows lane-eco-5 from its final GDS (``make pictures``). The
 SRAM macros are lavender, the M5 and M6 power straps orange, M2 and M3
 signal wires blue and M4 to M6 signal wires cyan.
 

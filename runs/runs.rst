@@ -63,6 +63,7 @@ lane-eco-5             global route  -18.6     not read     n/a     0         n/
 lane-eco-5             routed        -16.4     not read     +0.5    0         6      extracted, before ECO
 lane-eco-5             ECO, routed   +15.1     not read     +10.0   0         0      1,180 cells changed
 lane-eco-5             ECO round     +7.9      not read     +10.0   0         0      90 cells changed
+lane-eco-5             sign-off      +0.9      0            +9.7    0         0      SIGNOFF PASS
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:
@@ -79,6 +80,6 @@ Records:
 The placement pictures are drawn by ``flow/picture.tcl`` and
 ``flow/picture.py`` from each run's placed database (macros red, cells blue,
 taps grey, signal pins green). The layout pictures of the routed levels,
-``ltm_lane_layout.png`` (lane-eco-4) and ``ltm_top_layout.png``
+``ltm_lane_layout.png`` (lane-eco-5) and ``ltm_top_layout.png``
 (top-route-9), are drawn by ``make pictures`` from each level's final GDS
 (``flow/layout_picture.py``).
