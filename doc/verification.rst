@@ -718,3 +718,35 @@ in functional mode, since a lane's flop there is clocked 63 ps before the
 top's reference register. Between registers the worst flat path is the
 lane's own -20.3 ps. The scan shift simulation ran on the scan stage's
 netlists.
+
+On lane-eco-5 and top-route-10 (``make -k post-layout-checks`` and ``make
+scan-shift``, on the sign-off databases of lane-eco-5's run with
+``--record`` and top-route-10's):
+
+==========================  ===================================  =======
+check                       lane-eco-5 and top-route-10          result
+==========================  ===================================  =======
+hold-buffer area, lane      9,870 buffers, 576.5 of 11,279.7     PASS
+                            um2, 5.11%
+hold-buffer area, top       1,260 buffers, 76.7 of 2,469.3 um2,  PASS
+                            3.11%
+SLVT share                  lane 1.16%, top 0.47%                PASS
+utilization, lane           55.09% of the outline                PASS
+channels                    lane 9, top 8 within their limits    PASS
+flat timing                 setup -119.9 ps at SS (functional,   FAIL
+                            9 endpoints); hold -6.9 ps at FF
+                            (one scan link, both modes)
+clock insertion and skew    core mean 618.4 ps, skew 171.2 ps    FAIL
+                            at SS and 135.1 ps at FF; register
+                            clock 714.2 ps, skew 13.9 ps
+scan shift                  18 chains (30.5 minutes)             PASS
+==========================  ===================================  =======
+
+Every flat setup miss runs from ``scan_in`` into the first scan flop of a
+lane's chain in the functional mode (worst ``scan_in[7]`` into
+``u_lane1/u_pyramid.r1b_word[6]``); between registers setup is met
+(+0.9 ps, the lane's own path). The hold miss is the top's own scan link
+into ``u_stripe.lane_in_data[63]/SI``, which the top's sign-off also
+reports. The clock insertion misses are the divider (487.6 ps at SS) and
+the lanes' late gated branches (up to 658.8 ps); the record of the clock
+structure of both levels gives the partitions.

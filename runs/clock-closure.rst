@@ -181,16 +181,51 @@ Every hold miss in the table lies between the two clocks and is left to the
 ECO rounds. The register clock came to 764.5 ps at SS (divider at
 549.0 ps, 215.4 ps behind it) and 438.3 ps at FF.
 
+Both levels rebuilt
+-------------------
+
+The lane was finished and signed off as lane-eco-5 (SIGNOFF PASS; port
+registers within 29.3 ps of the mean at SS), and the top was rebuilt on it
+as top-route-10. The project's clock insertion check (``make
+clock-insertion``) on both sign-off databases, from the clock port:
+
+==========  ==========  ======  ================================  =========================
+corner      clock       sinks   top-route-9 with lane-eco-4       top-route-10 with lane-eco-5
+==========  ==========  ======  ================================  =========================
+SS          core_clk    45,402  31.5 to 707.1, skew 675.6         487.6 to 658.8, skew 171.2
+SS          (mean)              603.7                             618.4
+SS          outside             8,947 of 545 to 645               2,016
+SS          reg_clk     1,131   714.0 to 728.0, skew 14.0         706.4 to 720.3, skew 13.9
+FF          core_clk    45,402  skew 426.0                        285.1 to 420.2, skew 135.1
+FF          outside             451                               1 (the divider)
+FF          reg_clk     1,131   not read                          404.3 to 418.0, skew 13.7
+==========  ==========  ======  ================================  =========================
+
+By partition at SS: the top's own flops 487.6 to 626.1 ps (mean 606.9 ps),
+each lane's sinks 578.8 to 658.8 ps (mean 618.8 ps) and the lanes' SRAM
+clock pins 578.8 to 602.8 ps. The skew is set by two ends:
+
+* the divider at 487.6 ps, whose pad chain the tree stage left at 16
+  stages (477.4 ps on the placement's estimate against its aim of
+  550.1 ps). The register clock's mean lies 226.6 ps behind it once
+  routed, so with the divider at the window's edge of 545 ps the register
+  clock would come to about 772 ps, 8 ps over its 764 ps; with the divider
+  where it is, the register clock is inside its window;
+* the lanes' late gated branches, u_slicer.u_east_buffer's words at up to
+  658.8 ps, 13.8 ps past 645 ps on a trunk of 178 ps, as the trials
+  foresaw.
+
+Without the divider, the core clock spans 578.8 to 658.8 ps across both
+levels, 80 ps of skew.
+
 Open
 ----
 
-* With lane-eco-5's routed mean of 437 to 442 ps and a trunk of 177 ps, the
-  lane's registers would lie at about 595 to 658 ps from the port: the late
-  gated branches exceed 645 ps by about 13 ps unless the trunk comes down to
-  about 165 ps or those branches come forward in the lane's tree stage.
-* The register clock's window depends on the divider's place in the core
-  window; no routed run shows it yet.
-* The lane's second ECO round, its sign-off, the top's rebuild on it, and
-  the clock insertion check across both levels have not been run. The
-  first round's figures are on its own session's wires, where the nets that
-  it adds have none.
+* The core clock's skew across partitions is 171.2 ps at SS against
+  100 ps: the divider is clocked 57 ps before the window. Holding both
+  the divider and the register clock in their windows needs the path
+  behind the divider 8 ps shorter than top-route-10's 226.6 ps at SS, and
+  the divider's pad chain built to its aim.
+* The lanes' late gated branches exceed 645 ps by 13.8 ps; either the trunk
+  comes down by that much or those branches come forward in the lane's
+  tree stage.

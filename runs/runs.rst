@@ -64,6 +64,9 @@ lane-eco-5             routed        -16.4     not read     +0.5    0         6 
 lane-eco-5             ECO, routed   +15.1     not read     +10.0   0         0      1,180 cells changed
 lane-eco-5             ECO round     +7.9      not read     +10.0   0         0      90 cells changed
 lane-eco-5             sign-off      +0.9      0            +9.7    0         0      SIGNOFF PASS
+top-route-10           clock tree    -179.6    not read     +10.0   n/a       n/a    scan_en free in flow
+top-route-10           routed, ECO   -131.8    not read     +11.5   0         0      ECO at FF, then SS
+top-route-10           sign-off      -54.9     -0.09        -6.9    0         0      scan_in into lanes
 =====================  ============  ========  ===========  ======  ========  =====  ==================
 
 Records:
@@ -81,5 +84,5 @@ The placement pictures are drawn by ``flow/picture.tcl`` and
 ``flow/picture.py`` from each run's placed database (macros red, cells blue,
 taps grey, signal pins green). The layout pictures of the routed levels,
 ``ltm_lane_layout.png`` (lane-eco-5) and ``ltm_top_layout.png``
-(top-route-9), are drawn by ``make pictures`` from each level's final GDS
+(top-route-10), are drawn by ``make pictures`` from each level's final GDS
 (``flow/layout_picture.py``).

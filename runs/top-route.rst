@@ -462,8 +462,92 @@ post-layout-checks`` and ``make scan-shift``):
 * the scan shift simulation passes on all 18 chains (34 minutes beside the
   other runs).
 
-The picture shows top-route-9 from its final GDS, with the four lanes of
-lane-eco-4 merged (``make pictures``). The lanes are framed in white, and
+
+top-route-10: the top on lane-eco-5
+------------------------------------
+
+top-route-10 was built from synthesis on lane-eco-5's views with the new
+trunk and padding (flow/top/trunk.tcl, flow/top/post_cts.tcl), hold between
+the core and register clocks left to the ECO, and the ECO rounds in
+sessions of one corner each, FF first and SS second (the reasons are in the
+record of the clock structure of both levels).
+
+The clock tree stage read, on the placement's wire estimate:
+
+::
+
+    trunk: u_lane0/clk at 181.1 ps at slow, 129.7 ps at fast
+    post_cts: 10 pad stages, top core-clock flops 9.4 ps from the lane registers at slow
+    post_cts: register clock 239.6 ps behind the divider at slow (92.0 ps to the multiplexer, 28.9 ps through it, 118.7 ps in the tree), divider aimed at 550.1 ps
+    post_cts: 16 stages before the divider, clocked at 477.4 ps at slow
+    post_cts: slow lanes 600.1, top core 600.1, divider 484.3, register clock 720.2, register clock in shift mode 604.1 ps
+    post_cts: fast lanes 382.7, top core 372.0, divider 284.6, register clock 414.1, register clock in shift mode 353.6 ps
+
+The divider's chain stopped 73 ps short of its aim: the stage count is
+taken from the first stage's step, and no later pass adds stages. Global
+route ended without overflow, and detailed route took 19.6 minutes to 0
+markers. The ECO rounds:
+
+============  =====================  ======================  =============
+round         before (setup, hold)   after (setup, hold)     cells
+============  =====================  ======================  =============
+1, FF alone   +164.6 ps, -68.2 ps    +164.6 ps, +10.0 ps     214 (196 hold)
+2, SS alone   -149.5 ps, -23.8 ps    -131.8 ps, +11.5 ps     74 (18 hold)
+============  =====================  ======================  =============
+
+The SS round's setup figure is the flow's free ``scan_en``, which sign-off
+holds at 0 in the functional mode, as in top-route-9. Both rounds routed
+every signal net again without markers.
+
+A whole sign-off run (``signoff run signoff/ltm_top.toml --record -j 12``)
+read:
+
+::
+
+    FAIL  slack        27 of 30 items passed, 60 s
+            fail setup/func/SS: -0.054859 ns (at least 0), scan_in[7] to u_lane1/scan_in[3]; 4 of 7006 endpoints miss, by 0.08937 ns in all
+            fail hold/func/FF: -0.006901 ns (at least 0), u_cfg_bcast.cfg_addr[4]$_DFF_P_/QN to u_stripe.lane_in_data[63]$_DFF_P_/SI; 1 of 7004 endpoints miss, by 0.006901 ns in all
+            fail hold/shift/FF: -0.006901 ns (at least 0), u_cfg_bcast.cfg_addr[4]$_DFF_P_/QN to u_stripe.lane_in_data[63]$_DFF_P_/SI; 1 of 7004 endpoints miss, by 0.006901 ns in all
+    PASS  clocks       13 of 13 items passed, 172 s
+
+The setup misses are the functional-mode paths from ``scan_in`` into the
+lanes' scan inputs. For ``scan_in[7]`` the input budget counts from the
+reference register ``u_broadcast_foot.q[19]`` at 646.6 ps, the top's
+buffers and wire to ``u_lane1/scan_in[3]`` take 248 ps (140.7 ps in
+``place2575``, a BUFx12f that drives the wire up the spine), and the lane's
+view asks for the data 173.7 ps after its clock pin at 178 ps. The same
+endpoint had +54.6 ps in top-route-9; what moved it by 109.5 ps was not
+read. These paths carry no data while ``scan_en`` is 0, but the
+specification does not yet prove that ``SE`` is 0 at every scan flop in the
+functional mode, so no exception is written. The hold miss is one scan link
+between two of the top's flops; the FF round read it met with its 10 ps
+margin.
+
+The run's other groups all pass, ``levels`` among them now that the lane's
+run passes; drc took 36 minutes of the run's 43:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2157 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL ltm_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ===================  ===================
+figure                     top-route-9          top-route-10
+=========================  ===================  ===================
+setup at SS                +54.6 ps             -54.9 ps (4 ends)
+hold, worst mode           +8.7 ps (FF)         -6.9 ps (FF, 1 end)
+hold buffers, own check    3.78%                3.11%
+power at TT                632.5 mW             632.6 mW
+=========================  ===================  ===================
+
+The own checks on top-route-10 with lane-eco-5 (``make -k
+post-layout-checks`` and ``make scan-shift``) are listed in the
+verification plan: flat timing and clock insertion fail, the others pass,
+and the scan shift simulation passes on all 18 chains.
+
+The picture shows top-route-10 from its final GDS, with the four lanes of
+lane-eco-5 merged (``make pictures``). The lanes are framed in white, and
 the spine, the center channel and the foot strip, where the top's own
 logic stands, are brown. The colors of macros, straps and wires are those
 of the lane's picture.
