@@ -11,65 +11,53 @@ between lanes and the spine's register stations. The target is ASAP7 at
 1.06 GHz (943 ps at SS), with the lane ``ltm_lane`` hardened once and placed
 four times in ``ltm_top``.
 
-![Routed top (top-route-9)](runs/ltm_top_layout.png)
+![Routed top (top-route-10)](runs/ltm_top_layout.png)
 
-The picture is drawn from the final GDS of top-route-9, with the four lanes
-of lane-eco-4 merged and framed in white. SRAM macros are lavender, power
-straps orange, M2 and M3 signal wires blue and M4 to M7 signal wires cyan.
-The spine, the center channel and the foot strip, which hold the top's own
-logic, are brown. `runs/ltm_lane_layout.png` shows the lane alone.
+The picture is drawn from the final GDS of top-route-10, with the four
+lanes of lane-eco-5 merged and framed in white. SRAM macros are lavender,
+power straps orange, M2 and M3 signal wires blue and M4 to M7 signal wires
+cyan. The spine, the center channel and the foot strip, which hold the
+top's own logic, are brown. `runs/ltm_lane_layout.png` shows the lane alone.
 
 The design is not signed off. The RTL is frozen (runs record RTL freeze).
-Both levels are routed to GDS from the frozen RTL. The lane was routed in
-lane-route-2 and mended by two routed-database ECO rounds (lane-eco-4); its
-whole sign-off run ends SIGNOFF OPEN with 25 groups passed and slack
-(setup -20.3 ps at SS on 4 endpoints) and clocks (port-register spread)
-open, each with a row in `signoff/pending`. The top, top-route-9, holds
-four copies of lane-eco-4. Its sign-off run without drc, coverage and
-mutants passes every group of its own (slack, clocks, ir and electrical
-among them) and leaves levels open, because the lane's run is open. drc
-ran in a run of its own and passes, and coverage and mutants ran in CI on the same
-RTL and testbench.
-
-Both levels' clock trees are being rebuilt to the clock plan (runs record
-Clock structure of both levels). The committed flow builds the lane's tree
-with its SRAM clock pins on a tree of their own and its gated branches
-balanced in the clock tree stage. The lane on it, lane-eco-5, is routed, and
-its extracted wires put every port register within 17.3 ps of the mean
-clock arrival at SS (against 47 ps), with the lane's sinks spanning 80 ps.
-Its second ECO round, its sign-off and the top's rebuild on its views have
-not been run, so the figures below and the layout pictures are still those
-of lane-eco-4 and top-route-9, which the committed flow no longer
-reproduces.
+The lane, lane-eco-5, is signed off: its whole sign-off run with
+`--record` ends SIGNOFF PASS, with the lane's clock tree built to the
+clock plan in the clock tree stage (runs record Clock structure of both
+levels). The top, top-route-10, holds four copies of lane-eco-5. Its whole
+sign-off run with `--record` ends SIGNOFF FAIL on slack alone: setup misses
+by 54.9 ps at SS on four functional-mode paths from `scan_in` into the
+lanes, and hold by 6.9 ps at FF on one scan link. Its other 28 groups pass,
+`levels` and `drc` among them. The project's flat timing and clock
+insertion checks fail; each miss has a row in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 4.2 Gpixel/s | 4.2418 Gpixel/s | bench `test=workload` |
-| output against the model | bit-exact | 11 of 11 bench runs equal, both levels | bench |
-| coverage | 90% of lines and branches | top 99.887% / 100%, lane 99.858% / 100% | `make ci` at `f46c891` |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, 18 of 20; top 26 of 30, 19 of 20 | `make ci` at `f46c891` |
-| no unknown control output after reset | none | 0 cycles in three release orders | `tests/xcheck.sh` |
+| throughput | at least 4.2 Gpixel/s | 4.2418 Gpixel/s | sign-off of lane-eco-5 and top-route-10, bench `test=workload` |
+| output against the model | bit-exact | 11 of 11 bench runs equal, both levels | sign-off of lane-eco-5 and top-route-10 |
+| coverage | 90% of lines and branches | top 99.887% / 100%, lane 99.858% / 100% | sign-off of lane-eco-5 and top-route-10 |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, 18 of 20; top 26 of 30, 19 of 20 | sign-off of lane-eco-5 and top-route-10 |
+| no unknown control output after reset | none | 0 cycles in 3,453 | `make xcheck` at `290e7da` |
 | placement gate | WNS no worse than -47 ps | lane -18.5 ps, top +129.7 ps | lane-route-2, top-route-4 |
-| setup at SS, routed | slack not negative | lane -20.3 ps (4 of 23,406 endpoints); top +54.6 ps | sign-off of lane-eco-4 and top-route-9 |
-| hold, routed | slack not negative | lane +8.4 ps, top +8.7 ps, both at FF, both modes | sign-off of lane-eco-4 and top-route-9 |
-| flat timing of the assembly | slack not negative | setup -31.0 ps at SS (functional, scan_in into the lanes' first scan flops; -20.3 ps between registers, the lane's own); hold met, +1.2 ps at FF | own check, top-route-9 with lane-eco-4 |
-| gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-4 and top-route-9 |
-| routing and LVS | no marker, no short | both levels clean, LVS passes; drc passes (lane 77 of 384 windows, top 344 of 1,716) | sign-off of lane-eco-4 and top-route-9 |
-| cells, lane | 26,000 estimated, 72,000 planned | 72,106 after synthesis, 66,953 logic cells in sign-off's size check (at most 78,000) | lane-place-11, sign-off of lane-eco-4 |
-| cells, top's own logic | 10,000 estimated, 16,000 planned | 15,995 after synthesis, 13,760 logic cells in sign-off's size check (at most 30,000) | top-route-1, sign-off of top-route-9 |
+| setup at SS, routed | slack not negative | lane +0.9 ps; top -54.9 ps (4 of 7,006 endpoints, functional-mode `scan_in` into the lanes) | sign-off of lane-eco-5 and top-route-10 |
+| hold, routed | slack not negative | lane +9.7 ps at FF, both modes; top -6.9 ps at FF (one scan link, both modes) | sign-off of lane-eco-5 and top-route-10 |
+| flat timing of the assembly | slack not negative | setup -119.9 ps at SS (functional, `scan_in` into the lanes' first scan flops; +0.9 ps between registers); hold -6.9 ps at FF on the top's scan link, +12.0 ps at SS | own check, top-route-10 with lane-eco-5 |
+| gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-5 and top-route-10 |
+| routing and LVS | no marker, no short | both levels clean, LVS passes; drc passes at both levels | sign-off of lane-eco-5 and top-route-10 |
+| cells, lane | 26,000 estimated, 72,000 planned | 72,086 after synthesis, 66,953 logic cells in sign-off's size check (at most 78,000) | sign-off of lane-eco-5 |
+| cells, top's own logic | 10,000 estimated, 16,000 planned | 15,991 after synthesis, 13,760 logic cells in sign-off's size check (at most 30,000) | sign-off of top-route-10 |
 | SRAM macros | 80 | 80 (20 a lane) | lane-route-2 |
-| lane utilization | 54% | 52.3% after scan, 55.96% routed (own check passes) | lane-eco-4 |
+| lane utilization | 54% | 55.09% of the outline routed (own check passes) | lane-eco-5 |
 | lane outline | 1.5 times as tall as wide | 158.544 x 237.6 um | floorplan check |
-| plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check |
-| scan chains | 4 a lane, 2 in the top | lane 4 chains of 10,807 flops in all, top 2 of 3,225; all 18 shift | scan stage, `make scan-shift` on lane-eco-4 and top-route-9 |
-| insertion delay, skew | 595 / 714 ps, 100 ps | core clock mean 603.7 ps, skew 675.6 ps at SS (divider 31.5 ps to lane SRAM clocks 707.1 ps); register clock 721.0 ps, skew 14.0 ps | own check, top-route-9 |
-| port register skew (lane) | 5% of the period | 57.8 ps against 47 ps (90 of 491 registers); top 20.1 ps | sign-off of lane-eco-4 and top-route-9 |
-| hold buffers | under 10% of cell area | lane 7.77%, top 3.78% | own check, lane-eco-4 and top-route-9 |
-| SLVT share | at most 25% | lane 2.50%, top 0.79% | own check, lane-eco-4 and top-route-9 |
-| static IR drop | 1.5% a level | top 1.2173% (VSS), lane passes | sign-off of top-route-9 and lane-eco-4 |
-| power | none | lane 155.9 mW, top 632.5 mW | sign-off of lane-eco-4 and top-route-9 |
+| plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check, lane-eco-5 and top-route-10 |
+| scan chains | 4 a lane, 2 in the top | lane 4 chains of 10,807 flops in all, top 2 of 3,225; all 18 shift | scan stage, `make scan-shift` on lane-eco-5 and top-route-10 |
+| insertion delay, skew | 595 / 714 ps, 100 ps | core clock 487.6 to 658.8 ps at SS, mean 618.4 ps, skew 171.2 ps (135.1 ps at FF); register clock mean 714.2 ps, skew 13.9 ps | own check, top-route-10 with lane-eco-5 |
+| port register skew | 5% of the period | lane 29.3 ps against 47 ps (0 of 491 over); top 19.2 ps | sign-off of lane-eco-5 and top-route-10 |
+| hold buffers | under 10% of cell area | lane 5.11%, top 3.11% | own check, lane-eco-5 and top-route-10 |
+| SLVT share | at most 25% | lane 1.16%, top 0.47% | own check, lane-eco-5 and top-route-10 |
+| static IR drop | 1.5% a level | top 1.2173% (VSS), lane 0.4904% (VSS) | sign-off of top-route-10 and lane-eco-5 |
+| power | none | lane 155.9 mW, top 632.6 mW | sign-off of lane-eco-5 and top-route-10 |
 
 ## Layout
 
@@ -135,29 +123,30 @@ Closed: the specification and interface, the review table, the reference
 model, the full RTL at 8 bins (frozen), the testbench with coverage above
 90% at both levels and the mutant bars at both levels, the four-state check,
 the scan stage and its shift simulation, constraints for both modes,
-placement of both levels within the gate, the top's own clock trunk with
-padded core and register clocks, routing and GDS of both levels, the
-routed-database ECO rounds of both levels, gate-level simulation of both
-levels' netlists, at the top every sign-off group of its own, and the
-planned cell counts, which the specification sets at the synthesized sizes
-of both levels.
+placement of both levels within the gate, the lane's clock tree to the
+clock plan, the top's own clock trunk with padded core and register clocks,
+routing and GDS of both levels, the routed-database ECO rounds of both
+levels, gate-level simulation of both levels' netlists, the lane's sign-off
+(SIGNOFF PASS, lane-eco-5), at the top every sign-off group but slack, and
+the planned cell counts, which the specification sets at the synthesized
+sizes of both levels.
 
 Open, each with its figure in `signoff/pending`:
 
-* Lane setup (lane-eco-4): -20.3 ps at SS on 4 endpoints. Three are the
-  read of one splat bank into the finisher's blur row, whose SRAM read
-  clock comes late from a clock leaf that drives four SRAM clock pins at
-  186 ps of slew; one is a clock-gate enable. Hold is met in both modes.
-* Lane clocks (lane-eco-4): port registers up to 57.8 ps from the mean
-  arrival at SS (90 of 491). Every port register is on the ungated tree,
-  and four gated branches sit about 90 ps earlier and pull the mean down.
-  The branches have to be balanced in the clock tree stage; clock slew
-  passes.
-* The top's `levels` group stays open while the lane's run is open. The
-  top's own groups pass in top-route-9.
+* Top setup (top-route-10): -54.9 ps at SS on 4 endpoints, all in the
+  functional mode from `scan_in` into the lanes' scan inputs (the same
+  endpoint read +54.6 ps in top-route-9; what moved it was not read). The
+  paths carry no data while `scan_en` is 0, but no exception stands
+  before the specification proves that the scan enable is 0 at every scan
+  flop in the functional mode.
+* Top hold (top-route-10): -6.9 ps at FF on one scan link between two of
+  the top's flops, which the ECO's session at FF read met.
 * The core clock's insertion window and skew across partitions (own
-  check, top-route-9): skew 675.6 ps at SS, from the divider, which is
-  clocked at the port, to the lanes' SRAM clocks at 707.1 ps.
-* Flat timing of the assembly (own check, top-route-9): setup -31.0 ps at
-  SS from `scan_in` into the lanes' first scan flops in functional mode,
-  and the lane's own -20.3 ps between registers; hold is met.
+  check): skew 171.2 ps at SS. The register-clock divider is clocked at
+  487.6 ps, before the window, since its pad chain stopped short of its
+  aim; the register clock itself is in its window. The lanes' late gated
+  branches reach 658.8 ps, 13.8 ps past the window.
+* Flat timing of the assembly (own check): setup -119.9 ps at SS on the
+  same functional-mode `scan_in` paths, and the top's hold miss; between
+  registers setup and hold are met.
+* The lane's outline and fill, kept as planned (row `lane_floorplan`).
