@@ -31,7 +31,9 @@ test or run that covers it. A row whose test has not yet landed says so.
      - Output ``reg_clk_phase`` marks the register-clock edges, and the
        master uses only those.
      - bench: every register access aligned by ``reg_clk_phase``, every run:
-       pass; sign-off sdc check of the port delays: not yet passed
+       pass; sign-off's sdc group, which checks the port delays of both
+       modes at three corners: passes at both levels (lane-eco-5 and
+       top-route-10)
    * - R3
      - With both resets asserted in a four-state simulation the divider
        starts at X, the register clock is X and never clears.
@@ -107,7 +109,8 @@ test or run that covers it. A row whose test has not yet landed says so.
        channel 11.88 um pass (top-foot-1); the foot strip is 23.76 um,
        because at 11.88 um its global route overflowed by 11,668
        (runs record of the top foot strip). The own channel check passes
-       on the routed top (top-route-4) and lane (lane-route-2)
+       on the routed top (top-route-4) and lane (lane-route-2), and again
+       on top-route-10 and lane-eco-5
    * - R12
      - A macro clock offset set at the slow corner shrinks at the fast one
        and leaves about 2,000 SRAM inputs per lane short of hold.
@@ -124,7 +127,10 @@ test or run that covers it. A row whose test has not yet landed says so.
        7.55% and functional hold at FF misses by 3.1 ps; with the top's
        flops padded to the plan's insertion (top-route-7) the top's check
        passes at 3.74%. In lane-eco-4 the lane's check passes at 7.77% and the
-       top's (top-route-9) at 3.78%, with hold met at every corner
+       top's (top-route-9) at 3.78%, with hold met at every corner. With
+       the lane's SRAM clock pins on a tree of their own (lane-eco-5) the
+       lane's check passes at 5.11% with hold met at every corner in its
+       sign-off, and the top's (top-route-10) at 3.11%
    * - R13
      - The later register-clock insertion makes every core-to-register path
        hold-critical, and lane clocks run late against padded stations.
@@ -142,7 +148,10 @@ test or run that covers it. A row whose test has not yet landed says so.
        by 17.4 ps at FF from the register block into ``u_cfg_bcast``, as
        the top's own sign-off does. With top-route-9 and lane-eco-4 flat
        hold is met in both modes (+1.2 ps at FF); the finding is met by
-       that run
+       that run. With top-route-10 and lane-eco-5 every core-to-register
+       path and every path into the lanes meets hold in flat timing; the
+       one flat hold miss (-6.9 ps at FF) is a scan link between two of
+       the top's core-clock flops
    * - S1
      - The AXI4-Lite inputs are launched by the master's core-clock flops
        at the core insertion delay but captured at the later register-clock
@@ -152,8 +161,10 @@ test or run that covers it. A row whose test has not yet landed says so.
      - The ``s_axil`` ports are also timed against a virtual clock with the
        master's core-clock latency, both ways and at both corners, and hold
        repair pads the inputs.
-     - virtual clock in the top's SDC; timing of it at both corners after
-       the clock tree: not yet run
+     - virtual clock in the top's SDC; the top's sign-off (top-route-10)
+       times the ports against it at SS, TT and FF in both modes: every
+       register-port setup and hold check passes (the top's only hold miss
+       is a scan link)
    * - S2
      - A commit made while the engine is idle between frames never reaches
        the lanes, because the copy waited for a finisher; the first frame
