@@ -12,14 +12,14 @@ interface, and the floorplan, clocks and constraints in the Adhafera-LTM
 specification.
 
 The block is not signed off. The figures below come from the routed lane
-lane-eco-4 and from top-route-9, the top that holds four copies of it, and
-each open miss is listed at the end of this guide. The rebuilt layout will
-replace these figures, and both generated tables are then written again.
+lane-eco-5, which is signed off, and from top-route-10, the top that holds
+four copies of it, and each open miss is listed at the end of this guide.
+Both generated tables were written from these runs.
 
 Outline and pins
 ----------------
 
-The block is 329.94 um wide and 511.38 um tall (top-route-9). It routes on M1
+The block is 329.94 um wide and 511.38 um tall (top-route-10). It routes on M1
 to M7 and leaves M8 and above to you. All 284 signal pins stand in one row on
 the south edge, 79.2 um long and centred on the spine, alternately on M5
 (0.024 by 0.192 um) and M7 (0.032 by 0.192 um), about 0.28 um apart. Each bus
@@ -52,8 +52,8 @@ The block's constraints give its ports these budgets, in ps. Each delay
 counts from the clock edge as it arrives at the register whose arrival is
 nearest that clock's mean over the top's own registers, that is from the
 edge at the ``clk`` port plus the block's insertion delay. At SS these means
-are 565.8 ps for the core clock and 721.0 ps for the register clock
-(top-route-9).
+are 606.9 ps for the core clock and 714.2 ps for the register clock
+(top-route-10).
 
 ==========================  ============  ==============  ===========================
 ports                       clock         input max, min  output max, min
@@ -79,7 +79,7 @@ Lane partition
 Each lane is a 158.544 by 237.6 um partition routed on M1 to M6. In master
 coordinates its 252 signal pins stand on M4 along its east edge, from 0.97 to
 50.5 um above its bottom edge, and its supply pins are M6 straps. The four
-copies are placed as below (top-route-9). The origin is the lower left corner
+copies are placed as below (top-route-10). The origin is the lower left corner
 of the placed outline. The lower pair is flipped, so the pin cluster of every
 lane faces the centre channel.
 
@@ -108,7 +108,7 @@ insertion is given in the clock latency table.
 The second table lists every signal pin from the bottom edge up. The delay
 columns are the input or output delay that the lane's constraints set
 outside the pin, in ps. The last column names what meets the pin in
-``ltm_top``, traced through buffers and inverters in top-route-9's netlist.
+``ltm_top``, traced through buffers and inverters in top-route-10's netlist.
 ``n`` is the lane index, so ``g_spine[n]`` is ``g_spine[2]`` at ``u_lane2``.
 A name without ``n`` is one register that serves all four lanes. Synthesis
 merged the equal centre stations of ``px_in_valid``, ``px_in_sof`` and
@@ -125,7 +125,7 @@ abstract and the lane's timing view that ``signoff/ltm_top.toml`` names and
 the sign-off output folders of both levels. Run it again after the layout
 changes, and name the runs that made its inputs::
 
-    python3 tests/lane_ports.py --runs "lane-eco-4 and top-route-9"
+    python3 tests/lane_ports.py --runs "lane-eco-5 and top-route-10"
 
 It writes ``doc/generated/lane_ports.rst`` and keeps the sessions' logs in
 ``build/checks/lane_ports``. It runs four OpenSTA sessions of the lane (two
@@ -170,23 +170,23 @@ Note these points when you read the table:
   register is on the ungated tree except seven of the first and last flops
   of the lane's scan chains, which the scan ports reach.
 * The earliest core-clock sink of the top is the register-clock divider,
-  which is clocked at the port so that the register clock starts early.
+  which is clocked early so that the register clock reaches its window.
 
 The specification asks for an insertion delay of 595 ps for the core clock
 and 714 ps for the register clock at every flop and macro clock pin, with
-100 ps of skew per domain. In top-route-9 the register clock meets it at SS.
-The core clock does not. Its mean is close to the target, but its sinks
-spread from the divider to the lanes' SRAM clocks, and in the lanes the
-registers behind clock gates arrive about 50 ps earlier on average than those
-on the ungated tree. Balance ``clk`` against the ISP's other engines with the
-means of this table rather than with the targets.
+100 ps of skew per domain. In top-route-10 the register clock meets it at
+SS (mean 714.2 ps, skew 13.9 ps). The core clock does not: its sinks spread
+from the divider at 487.6 ps to the lanes' late gated branches at 658.8 ps,
+171.2 ps at SS, and without the divider they span 80 ps. Balance ``clk``
+against the ISP's other engines with the means of this table rather than
+with the targets.
 
 The table is written by ``tests/clock_latency.py``. It classifies the lane's
 sinks by walking the lane's clock tree from its clock pin in a session of
 the lane alone, and then takes every arrival in one flat session for each
 corner, the way the flat timing check loads both levels::
 
-    python3 tests/clock_latency.py --runs "lane-eco-4 and top-route-9"
+    python3 tests/clock_latency.py --runs "lane-eco-5 and top-route-10"
 
 It writes ``doc/generated/clock_latency.rst``, keeps the sessions' logs and
 arrivals in ``build/checks/clock_latency``, and takes about 9 minutes on two
@@ -250,8 +250,8 @@ with the activity of the testbench workload run.
 ============  =====  ================  ================  ===========  ==========================
 level         limit  ``VDD``           ``VSS``           run          fed at
 ============  =====  ================  ================  ===========  ==========================
-``ltm_lane``  1.5%   0.486% (3.40 mV)  0.494% (3.46 mV)  lane-eco-4   its 44 M6 pin shapes a net
-``ltm_top``   1.5%   1.055% (7.38 mV)  1.217% (8.52 mV)  top-route-9  its 61 M7 pin shapes a net
+``ltm_lane``  1.5%   0.486% (3.40 mV)  0.490% (3.43 mV)  lane-eco-5   its 44 M6 pin shapes a net
+``ltm_top``   1.5%   1.055% (7.38 mV)  1.217% (8.52 mV)  top-route-10 its 61 M7 pin shapes a net
 ============  =====  ================  ================  ===========  ==========================
 
 The top's worst points lie on its grid over ``u_lane2`` (``VDD``) and
@@ -296,7 +296,7 @@ is not timed at any speed.
 The chains are stitched by location after placement, in a serpentine from
 the south edge. ``make scan-shift`` shifts a pattern through all 18 chains in
 a simulation of the scan stage's netlists, and passed for the flows of
-lane-eco-4 and top-route-9. It has not been run on the routed netlists.
+lane-eco-5 and top-route-10. It has not been run on the routed netlists.
 
 Views
 -----
@@ -374,10 +374,11 @@ two folders and at a folder of its own for the logs::
 
     make flat-timing SIGNOFF_TOP_OUT=build/signoff/ltm_top SIGNOFF_LANE_OUT=build/signoff/ltm_lane CHECKS_OUT=build/checks
 
-On top-route-9 with lane-eco-4 it fails setup by 31.0 ps at SS in
-functional mode, on paths from ``scan_in`` into the lanes' first scan flops.
-Between registers the worst path is the lane's own, at -20.3 ps. Hold is met
-in both modes, by 1.2 ps at FF. Note that in the flat session the top's port budgets count
+On top-route-10 with lane-eco-5 it fails setup by 119.9 ps at SS in
+functional mode, on 9 paths from ``scan_in`` into the lanes' first scan
+flops. Between registers setup is met (+0.9 ps, the lane's own path). Hold
+misses by 6.9 ps at FF in both modes on one scan link between two of the
+top's flops, and is met everywhere else. Note that in the flat session the top's port budgets count
 from the mean arrival over the registers of both levels, so the port paths
 differ from the top's own sign-off.
 
@@ -385,8 +386,9 @@ Open items
 ----------
 
 These misses stand in the pending list of the sign-off configuration, each
-with its figure. The top's own sign-off groups pass in top-route-9, but its
-sign-off stays open while the lane's is open.
+with its figure. The lane's sign-off passes (lane-eco-5). The top's fails
+on slack alone (top-route-10); its other groups pass, ``levels`` among
+them.
 
 .. list-table::
    :header-rows: 1
@@ -395,27 +397,27 @@ sign-off stays open while the lane's is open.
    * - item
      - figure
      - run
-   * - lane setup
-     - -20.3 ps at SS on 4 of 23,406 endpoints. Three are reads of one splat
-       bank into the finisher's blur row, whose SRAM clock leaf drives four
-       SRAM clock pins at 186 ps of slew, and one is a clock-gate enable.
-       Hold is met in both modes.
-     - lane-eco-4
-   * - lane port clocks
-     - Port registers up to 57.8 ps from the mean arrival at SS against
-       47 ps (90 of 491), because four early gated branches pull the mean
-       down. The gated branches have to be balanced in the clock tree stage.
-     - lane-eco-4
+   * - top setup
+     - -54.9 ps at SS in functional mode on 4 of 7,006 endpoints, all from
+       ``scan_in`` into the lanes' scan inputs. These paths carry no data
+       while ``scan_en`` is 0, but no exception is written before the
+       specification proves that the scan enable is 0 at every scan flop.
+     - top-route-10 with lane-eco-5
+   * - top hold
+     - -6.9 ps at FF in both modes on one scan link, from
+       ``u_cfg_bcast.cfg_addr[4]`` into ``u_stripe.lane_in_data[63]/SI``.
+     - top-route-10 with lane-eco-5
    * - core clock tree
-     - Skew 675.6 ps at SS and 426.0 ps at FF against 100 ps, from the
-       divider at 31.5 ps to the lanes' SRAM clocks at 707.1 ps. The
-       register clock passes.
-     - top-route-9 with lane-eco-4
+     - Skew 171.2 ps at SS and 135.1 ps at FF against 100 ps, from the
+       divider at 487.6 ps to the lanes' late gated branches at 658.8 ps.
+       The register clock passes.
+     - top-route-10 with lane-eco-5
    * - flat timing
-     - Setup -31.0 ps at SS in functional mode on 21 endpoints, from
-       ``scan_in`` into the lanes' first scan flops, whose clock comes 63 ps
-       before the top's reference register. Hold is met.
-     - top-route-9 with lane-eco-4
+     - Setup -119.9 ps at SS in functional mode on 9 endpoints, from
+       ``scan_in`` into the lanes' first scan flops; hold -6.9 ps at FF on
+       the top's scan link above. Between registers setup and hold are
+       met.
+     - top-route-10 with lane-eco-5
    * - lane outline
      - The outline stays 158.544 by 237.6 um with the frozen RTL. The
        scanned placement fills 52.3% of it and the routed lane 56.2%.
