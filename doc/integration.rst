@@ -324,10 +324,17 @@ project's constraints count a port delay from a reference register, the
 hand-off file gives it as a plain delay. An input delay holds the budget plus
 that register's clock arrival at the corner. An output delay holds the
 budget less the clock delay that the timer takes for the check at the
-capturing end, which for ``reg_clk`` differs from the arrival (by 26.9 ps at
-SS on top-route-9). A path delay that ends at such a port is repeated for
+capturing end, which for ``reg_clk`` differs from the arrival (at SS on
+top-route-10 setup takes 688.6 ps against an early arrival of 666.2 ps, and
+hold 739.8 ps against a late arrival of 762.2 ps). A path delay that ends at such a port is repeated for
 each port with the same amount taken off. Each file therefore holds one mode
 at one corner, and its header lists the arrivals and delays that it used.
+
+``make handoff-check`` reads each stand-alone file alone in OpenSTA with the
+level's final netlist, its SPEF and its Liberty, and compares the worst
+setup and hold slack inside the level and at its ports with sign-off's. On
+the views of lane-eco-5 and top-route-10 all 72 slacks of the 12 sessions
+lie within 0.048 ps of sign-off's (the limit is 1 ps).
 
 Use the top's LEF and GDS to place the block and to check your layout. The
 SRAM macros (``fakeram_256x64``, ``fakeram7_128x64`` and
