@@ -516,8 +516,10 @@ reference register ``u_broadcast_foot.q[19]`` at 646.6 ps, the top's
 buffers and wire to ``u_lane1/scan_in[3]`` take 248 ps (140.7 ps in
 ``place2575``, a BUFx12f that drives the wire up the spine), and the lane's
 view asks for the data 173.7 ps after its clock pin at 178 ps. The same
-endpoint had +54.6 ps in top-route-9; what moved it by 109.5 ps was not
-read. These paths carry no data while ``scan_en`` is 0, but the
+endpoint had +54.6 ps in top-route-9. The lanes' clock pins now come
+22 ps earlier (191.6 ps at SS in the flat session, against the 213.7 ps
+trunk of top-route-9), which accounts for part of the 109.5 ps; the rest
+was not read. These paths carry no data while ``scan_en`` is 0, but the
 specification does not yet prove that ``SE`` is 0 at every scan flop in the
 functional mode, so no exception is written. The hold miss is one scan link
 between two of the top's flops; the FF round read it met with its 10 ps
