@@ -109,13 +109,13 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 | `make signoff` | the whole flow, the sign-off of the lane and then the top with `--record`, and the own checks, ending with the verdicts |
 | `make post-layout-checks` | flat timing, clock insertion and skew, hold-buffer area, SLVT share, utilization and channels, on what sign-off wrote for each level |
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed in 29.1 minutes
-in its last local run, at commit `0bf14f9`, at a lower priority beside the
-lane's routed-database ECO. `make ci` runs the RTL checks of
-both levels (lock, design, bench, mutants and coverage) side by side and
-beside the flow stages. The 20-minute aim is not met on this loaded
-machine; it was not timed on an idle one. The testbench's 11 runs take
-33.9 s of user CPU together.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed in 17.0 minutes
+in its last local run, at commit `b091675`, at a lower priority with no
+other run on the machine. `make ci` runs the RTL checks of both levels
+(lock, design, bench, mutants and coverage) side by side and beside the flow
+stages. That run met the 20-minute aim; the one before it, beside the
+lane's ECO, took 29.1 minutes. The testbench's 11 runs take 33.9 s of user
+CPU together.
 
 ## Status
 
