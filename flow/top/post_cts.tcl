@@ -9,25 +9,25 @@ cd $flow_dir
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Insert a pad stage before a pin
-proc insert_stage {pin name} {
+# Insert a pad stage of a given cell before a pin
+proc insert_stage {pin name cell} {
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  return [insert_buffer -buffer_cell $::env(LTM_PAD_BUFFER) -load_pins [list $pin] \
+  return [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
     -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] -buffer_name $name -net_name ${name}_net]
 }
 
-# Swap chain stages for faster sizes while the error shrinks
+# Swap chain stages for other sizes while the error shrinks
 # The measure command returns the signed error in ps, late positive. Each
-# pass keeps the one swap that helps most.
-proc trim_stages {stages measure} {
+# pass keeps the one swap from the list of cells that helps most.
+proc trim_stages {stages cells measure} {
   set error [{*}$measure]
   for {set pass 0} {$pass < [llength $stages] && abs($error) > $::env(LTM_PAD_TOLERANCE)} {incr pass} {
     set best {}
     set best_error $error
     foreach stage $stages {
       set original [get_property $stage ref_name]
-      foreach cell $::env(LTM_PAD_TRIM_CELLS) {
+      foreach cell $cells {
         if {$cell eq $original} continue
         replace_cell $stage $cell
         estimate_parasitics -placement
@@ -114,7 +114,7 @@ puts [format "post_cts: top core-clock flops at %.1f ps at slow before padding" 
 set root_driver [get_cells -of_objects [get_pins -of_objects [get_nets clock_pad_root] -filter "direction == output"]]
 set chain {}
 set head [get_pins -of_objects $root_driver -filter "direction == input"]
-set chain [linsert $chain 0 [insert_stage $head clock_pad_stage]]
+set chain [linsert $chain 0 [insert_stage $head clock_pad_stage $::env(LTM_PAD_BUFFER)]]
 estimate_parasitics -placement
 set core_next [mean_clock_arrival core_clk slow]
 set step [expr {$core_next - $core_slow}]
@@ -123,14 +123,14 @@ set count [expr {max(0, int(ceil(($lanes_slow - $core_slow) / $step)))}]
 puts [format "post_cts: %.1f ps a pad stage at slow, %d more stages" $step $count]
 for {set index 0} {$index < $count} {incr index} {
   set head [get_pins -of_objects [lindex $chain 0] -filter "direction == input"]
-  set chain [linsert $chain 0 [insert_stage $head clock_pad_stage]]
+  set chain [linsert $chain 0 [insert_stage $head clock_pad_stage $::env(LTM_PAD_BUFFER)]]
 }
 estimate_parasitics -placement
 set lanes_slow [lane_register_arrival slow]
 set core_slow [mean_clock_arrival core_clk slow]
 while {$core_slow < $lanes_slow} {
   set head [get_pins -of_objects [lindex $chain 0] -filter "direction == input"]
-  set chain [linsert $chain 0 [insert_stage $head clock_pad_stage]]
+  set chain [linsert $chain 0 [insert_stage $head clock_pad_stage $::env(LTM_PAD_BUFFER)]]
   estimate_parasitics -placement
   set lanes_slow [lane_register_arrival slow]
   set core_slow [mean_clock_arrival core_clk slow]
@@ -157,7 +157,7 @@ proc core_error {} {
 proc divider_error {pin target} {
   return [expr {[clock_arrival $pin slow] - $target}]
 }
-trim_stages [lrange $chain 1 $::env(LTM_PAD_TRIM_STAGES)] core_error
+trim_stages [lrange $chain 1 $::env(LTM_PAD_TRIM_STAGES)] $::env(LTM_PAD_TRIM_CELLS) core_error
 
 # Clock the divider inside the core window
 # The divider is clocked as early as the window allows, because the register
@@ -176,14 +176,14 @@ puts [format "post_cts: register clock %.1f ps behind the divider at slow (%.1f 
   $path {*}[register_path slow $divider_pin $mux] $target]
 set foot_stages {}
 if {$target > $divider_slow} {
-  lappend foot_stages [insert_stage $divider_pin foot_pad_stage]
+  lappend foot_stages [insert_stage $divider_pin foot_pad_stage $::env(LTM_FOOT_PAD_BUFFER)]
   estimate_parasitics -placement
   set divider_next [clock_arrival $divider_pin slow]
   set foot_step [expr {$divider_next - $divider_slow}]
   set divider_slow $divider_next
   set count [expr {max(0, int(ceil(($target - $divider_slow) / $foot_step)))}]
   for {set index 0} {$index < $count} {incr index} {
-    lappend foot_stages [insert_stage $divider_pin foot_pad_stage]
+    lappend foot_stages [insert_stage $divider_pin foot_pad_stage $::env(LTM_FOOT_PAD_BUFFER)]
   }
   estimate_parasitics -placement
   set divider_slow [clock_arrival $divider_pin slow]
@@ -196,7 +196,7 @@ if {$target > $divider_slow} {
     if {[llength $foot_stages] >= 2 * $count + 4} {
       error [format "post_cts: divider at %.1f ps after %d stages, short of its aim of %.1f ps" $divider_slow [llength $foot_stages] $target]
     }
-    lappend foot_stages [insert_stage $divider_pin foot_pad_stage]
+    lappend foot_stages [insert_stage $divider_pin foot_pad_stage $::env(LTM_FOOT_PAD_BUFFER)]
     estimate_parasitics -placement
     set divider_slow [clock_arrival $divider_pin slow]
   }
@@ -213,7 +213,7 @@ if {$target > $divider_slow} {
   }
   puts [format "post_cts: %d stages before the divider, %.1f ps from its aim at slow before trimming" \
     [llength $foot_stages] [expr {$divider_slow - $target}]]
-  trim_stages [lrange $foot_stages end-[expr {$::env(LTM_PAD_TRIM_STAGES) - 1}] end] [list divider_error $divider_pin $target]
+  trim_stages [lrange $foot_stages end-[expr {$::env(LTM_PAD_TRIM_STAGES) - 1}] end] $::env(LTM_FOOT_TRIM_CELLS) [list divider_error $divider_pin $target]
   set divider_slow [clock_arrival $divider_pin slow]
 }
 puts [format "post_cts: %d stages before the divider, clocked at %.1f ps at slow" [llength $foot_stages] $divider_slow]
@@ -250,7 +250,7 @@ puts [format "post_cts: scan clock input on %s at %.1f ps at slow, aimed at %.1f
 # The multiplexer's scan input loads one node of the chain, which delays every
 # stage after it.
 if {[llength $foot_stages] && [clock_arrival $divider_pin slow] - $target > $::env(LTM_PAD_TOLERANCE)} {
-  trim_stages [lrange $foot_stages end-[expr {$::env(LTM_PAD_TRIM_STAGES) - 1}] end] [list divider_error $divider_pin $target]
+  trim_stages [lrange $foot_stages end-[expr {$::env(LTM_PAD_TRIM_STAGES) - 1}] end] $::env(LTM_FOOT_TRIM_CELLS) [list divider_error $divider_pin $target]
 }
 puts [format "post_cts: divider clocked at %.1f ps at slow, aimed at %.1f ps" [clock_arrival $divider_pin slow] $target]
 
@@ -275,6 +275,17 @@ foreach corner {slow fast} {
   puts $file $uncertainty
   close $file
   puts "post_cts: $corner hold uncertainty from reg_clk to core_clk for the ECO: $uncertainty ps"
+}
+
+# Check the divider against the core window at FF
+# The divider is aimed near the window's low edge at SS, and its chain must
+# keep it inside at FF, where the window is the mean less the plan's half
+# window. The lanes' mean stands for the mean of every core-clock sink.
+set low_fast [expr {[lane_register_arrival fast] - $::env(LTM_WINDOW_HALF)}]
+set divider_fast [clock_arrival $divider_pin fast]
+puts [format "post_cts: divider %.1f ps at fast, %.1f ps after the window's low edge" $divider_fast [expr {$divider_fast - $low_fast}]]
+if {$divider_fast < $low_fast} {
+  error [format "post_cts: divider at %.1f ps at fast, before the window's low edge at %.1f ps" $divider_fast $low_fast]
 }
 
 # Read the constraints again on the padded tree

@@ -55,7 +55,7 @@ set repeaters $::env(LTM_TRUNK_REPEATERS)
 for {set index $repeaters} {$index > 0} {incr index -1} {
   set fraction [expr {double($index) / ($repeaters + 1)}]
   set location [list [expr {$port_x + ($tap_x - $port_x) * $fraction}] [expr {$port_y + ($tap_y - $port_y) * $fraction}]]
-  set repeater [insert_buffer -buffer_cell $::env(LTM_TRUNK_BUFFER) -load_pins $loads -location $location \
+  set repeater [insert_buffer -buffer_cell $::env(LTM_TRUNK_REPEATER_BUFFER) -load_pins $loads -location $location \
     -buffer_name clock_trunk_repeater -net_name clock_trunk]
   set loads [get_pins -of_objects $repeater -filter "direction == input"]
 }
