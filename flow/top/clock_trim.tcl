@@ -46,6 +46,7 @@ proc flavour {inst suffix} {
   if {$master eq "NULL"} { error "clock_trim: no master $swapped" }
   if {$swapped eq $name} { return 0 }
   replace_cell [get_cells [$inst getName]] $swapped
+  lappend ::swaps [$inst getName] $swapped
   return 1
 }
 
@@ -64,6 +65,7 @@ proc trial {inst suffix tag} {
   return [report_plan $tag]
 }
 
+set swaps {}
 lassign [report_plan "as routed"] lanes divider
 if {[info exists ::env(LTM_TRIM_MEASURE_ONLY)]} {
   foreach stage [lrange $foot_stages 0 3] {
@@ -91,6 +93,18 @@ if {[info exists ::env(LTM_TRIM_MEASURE_ONLY)]} {
   if {$lanes > $::env(LTM_TRIM_LANES_MAX)} {
     error [format "clock_trim: lanes' register mean at %.1f ps, after its bound of %s ps" $lanes $::env(LTM_TRIM_LANES_MAX)]
   }
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  puts "clock_trim: wrote $::env(RESULTS_DIR)/5_route.odb"
+
+  # Write the swaps into an untouched copy of the database
+  # The extraction above encodes every wire again and drops the router's
+  # patches, which left 14,033 minimum-area markers on M2 at sign-off, so the
+  # session's own database is not written.
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $::env(RESULTS_DIR)/5_route_eco2.odb
+  set copy_block [[$copy getChip] getBlock]
+  foreach {name master} $::swaps {
+    [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+    puts "clock_trim: $name is a $master"
+  }
+  odb::write_db $copy $::env(RESULTS_DIR)/5_route.odb
+  puts "clock_trim: wrote $::env(RESULTS_DIR)/5_route.odb with [expr {[llength $::swaps] / 2}] cells swapped"
 }
