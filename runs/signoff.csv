@@ -13,16 +13,16 @@ ltm_lane,synth_cells,72086
 ltm_lane,timed_endpoints,47032
 ltm_lane,wire_length_um,484790
 ltm_top,bench_gpixel_per_s,4.2418
-ltm_top,cell_area_um2,2613.93
+ltm_top,cell_area_um2,2609.69
 ltm_top,core_area_um2,167927
 ltm_top,die_area_um2,168725
 ltm_top,excepted_endpoints,83
 ltm_top,exceptions,12
-ltm_top,hold_slack_ns,0.013448
+ltm_top,hold_slack_ns,0.012246
 ltm_top,max_delays_ns,12.829
 ltm_top,period_ns,0.943
-ltm_top,power_mw,632.617
-ltm_top,setup_slack_ns,0.009267
+ltm_top,power_mw,632.802
+ltm_top,setup_slack_ns,0.028392
 ltm_top,synth_cells,15991
 ltm_top,timed_endpoints,14200
-ltm_top,wire_length_um,160857
+ltm_top,wire_length_um,161169
