@@ -11,8 +11,8 @@ of each level. The ports and registers are specified in the Adhafera-LTM
 interface, and the floorplan, clocks and constraints in the Adhafera-LTM
 specification.
 
-The block is signed off at release 1.0. The figures below come from the
-routed lane lane-eco-5 and from top-route-12, the top that holds four
+The block is signed off at release 1.1. The figures below come from the
+routed lane lane-eco-5 and from top-route-13, the top that holds four
 copies of it, whose whole sign-off runs both pass, and the flat timing of
 the assembly passes. The misses that remain are listed at the end of this
 guide. Both generated tables were written from these runs.
@@ -20,7 +20,7 @@ guide. Both generated tables were written from these runs.
 Outline and pins
 ----------------
 
-The block is 329.94 um wide and 511.38 um tall (top-route-12). It routes on M1
+The block is 329.94 um wide and 511.38 um tall (top-route-13). It routes on M1
 to M7 and leaves M8 and above to you. All 284 signal pins stand in one row on
 the south edge, 79.2 um long and centred on the spine, alternately on M5
 (0.024 by 0.192 um) and M7 (0.032 by 0.192 um), about 0.28 um apart. Each bus
@@ -53,8 +53,8 @@ The block's constraints give its ports these budgets, in ps. Each delay
 counts from the clock edge as it arrives at the register whose arrival is
 nearest that clock's mean over the top's own registers, that is from the
 edge at the ``clk`` port plus the block's insertion delay. At SS these means
-are 597.0 ps for the core clock and 737.6 ps for the register clock
-(top-route-12).
+are 581.6 ps for the core clock and 746.1 ps for the register clock
+(top-route-13).
 
 ==========================  ============  ==============  ===========================
 ports                       clock         input max, min  output max, min
@@ -84,7 +84,7 @@ Lane partition
 Each lane is a 158.544 by 237.6 um partition routed on M1 to M6. In master
 coordinates its 252 signal pins stand on M4 along its east edge, from 0.97 to
 50.5 um above its bottom edge, and its supply pins are M6 straps. The four
-copies are placed as below (top-route-12). The origin is the lower left corner
+copies are placed as below (top-route-13). The origin is the lower left corner
 of the placed outline. The lower pair is flipped, so the pin cluster of every
 lane faces the centre channel.
 
@@ -113,7 +113,7 @@ insertion is given in the clock latency table.
 The second table lists every signal pin from the bottom edge up. The delay
 columns are the input or output delay that the lane's constraints set
 outside the pin, in ps. The last column names what meets the pin in
-``ltm_top``, traced through buffers and inverters in top-route-12's netlist.
+``ltm_top``, traced through buffers and inverters in top-route-13's netlist.
 ``n`` is the lane index, so ``g_spine[n]`` is ``g_spine[2]`` at ``u_lane2``.
 A name without ``n`` is one register that serves all four lanes. Synthesis
 merged the equal centre stations of ``px_in_valid``, ``px_in_sof`` and
@@ -130,7 +130,7 @@ abstract and the lane's timing view that ``signoff/ltm_top.toml`` names and
 the sign-off output folders of both levels. Run it again after the layout
 changes, and name the runs that made its inputs::
 
-    python3 tests/lane_ports.py --runs "lane-eco-5 and top-route-12"
+    python3 tests/lane_ports.py --runs "lane-eco-5 and top-route-13"
 
 It writes ``doc/generated/lane_ports.rst`` and keeps the sessions' logs in
 ``build/checks/lane_ports``. It runs four OpenSTA sessions of the lane (two
@@ -148,14 +148,18 @@ clock, ``core_clk``, with a period of 943 ps in functional mode and 10 ns in
 scan shift. The register clock ``reg_clk`` (1,886 ps) is divided from it
 inside the block and is synchronous to it. The block has no other clock.
 
-Behind the port one buffer drives the lane trunk, the top's own tree and the
-register-clock divider. The lane trunk is a chain of three buffers up the
-spine to the centre channel, where the last one drives the four lane clock
-pins, and each lane has its own tree behind its pin. A pad chain at the foot
-delays the root of the top's own core-clock tree, so that the spine stations
-reach the lanes' arrival. The divider is clocked at the port, and a second
-pad chain behind the register-clock multiplexer brings the register block to
-its later insertion delay.
+Behind the port one buffer drives the lane trunk and a foot buffer beside
+the register-clock multiplexer. The trunk runs up the spine through one
+repeater to the centre channel, where a tap drives the four lane clock pins,
+and each lane has its own tree behind its pin. The root of the top's own
+core-clock tree hangs from the trunk at the same point as the tap, behind a
+pad chain, so that the top's flops reach the lanes' arrival. The foot buffer
+drives a pad chain that clocks the register-clock divider inside the core
+clock's window; the divider, its inverter and the multiplexer drive the
+register block's own tree, which takes it to its later insertion delay. The
+repeater, the tap, the divider's pad chain and the cells of the register
+clock's source are SLVT or mixed with LVT where the clock trim stage set
+them on the routed database.
 
 .. include:: generated/clock_latency.rst
 
@@ -174,18 +178,21 @@ Note these points when you read the table:
   output, 491 in each lane, and is also counted in its tree class. Every port
   register is on the ungated tree except seven of the first and last flops
   of the lane's scan chains, which the scan ports reach.
-* The earliest core-clock sink of the top is the register-clock divider,
-  which is clocked early so that the register clock reaches its window.
+* The earliest core-clock sink of the top at SS is the register-clock
+  divider, which is clocked in the early half of the window so that the
+  register clock reaches its own.
 
 The specification asks for an insertion delay of 595 ps for the core clock
 and 714 ps for the register clock at every flop and macro clock pin, with
-100 ps of skew per domain. In top-route-12 both clocks meet it at SS. The
-core clock's 45,402 sinks lie from 554.1 ps (the divider) to 644.7 ps (the
-lanes' late gated branches), mean 604.4 ps and skew 90.6 ps, and the register
-clock's from 732.8 to 742.5 ps. At FF the core clock's skew is 85.0 ps, but
-the divider lies 61 ps before the mean, 11 ps more than the window that the
-plan holds at FF. Note that the core clock ends 0.3 ps inside its window at
-SS, so a change of the trunk or of the lane's tree needs the check again.
+100 ps of skew per domain. In top-route-13 both clocks meet it at SS and FF.
+At SS the core clock's 45,402 sinks lie from 554.0 ps (the lanes' SRAM
+clock pins) to 634.2 ps (the lanes' late gated branches), mean 593.7 ps and
+skew 80.2 ps, and the register clock's from 740.4 to 750.0 ps. At FF the
+core clock's skew is 55.6 ps and every sink lies within 50 ps of the mean,
+the divider 24.1 ps inside. Note that the trunk's wires run beside signal
+nets on M7 and their coupling moved the lanes' arrival by up to 18 ps
+between two routes of the same placement, so a change of the trunk's
+surroundings needs the check again.
 Balance ``clk`` against the ISP's other engines with the means of this table
 rather than with the targets.
 
@@ -194,7 +201,7 @@ sinks by walking the lane's clock tree from its clock pin in a session of
 the lane alone, and then takes every arrival in one flat session for each
 corner, the way the flat timing check loads both levels::
 
-    python3 tests/clock_latency.py --runs "lane-eco-5 and top-route-12"
+    python3 tests/clock_latency.py --runs "lane-eco-5 and top-route-13"
 
 It writes ``doc/generated/clock_latency.rst``, keeps the sessions' logs and
 arrivals in ``build/checks/clock_latency``, and takes about 9 minutes on two
@@ -259,14 +266,14 @@ with the activity of the testbench workload run.
 level         limit  ``VDD``           ``VSS``           run           fed at
 ============  =====  ================  ================  ============  ==========================
 ``ltm_lane``  1.5%   0.486% (3.40 mV)  0.490% (3.43 mV)  lane-eco-5    its 44 M6 pin shapes a net
-``ltm_top``   1.5%   1.055% (7.38 mV)  1.217% (8.52 mV)  top-route-12  its 61 M7 pin shapes a net
+``ltm_top``   1.5%   1.055% (7.38 mV)  1.217% (8.52 mV)  top-route-13  its 61 M7 pin shapes a net
 ============  =====  ================  ================  ============  ==========================
 
 The top's worst points lie on its grid over ``u_lane2`` (``VDD``) and
 ``u_lane3`` (``VSS``). The lane's own drop adds to the top's, so the two
 levels together drop at most 1.71% on ``VSS``. That sum is an upper bound,
 because the two worst points need not meet. The lane draws 155.9 mW and the
-whole block 632.6 mW in those runs. Note the limits of these figures:
+whole block 632.8 mW in those runs. Note the limits of these figures:
 
 * Sign-off takes every pin shape of a level as an ideal supply, so the drop
   in your grid from the bumps down to the M7 straps is not in them.
@@ -304,7 +311,7 @@ is not timed at any speed.
 The chains are stitched by location after placement, in a serpentine from
 the south edge. ``make scan-shift`` shifts a pattern through all 18 chains in
 a simulation of the scan stage's netlists, and passed for the flows of
-lane-eco-5 and top-route-11, whose scan stage top-route-12 shares. It has not
+lane-eco-5 and top-route-11, whose scan stage top-route-13 shares. It has not
 been run on the routed netlists.
 
 Views
@@ -334,16 +341,16 @@ hand-off file gives it as a plain delay. An input delay holds the budget plus
 that register's clock arrival at the corner. An output delay holds the
 budget less the clock delay that the timer takes for the check at the
 capturing end, which for ``reg_clk`` differs from the arrival (at SS on
-top-route-12 setup takes 711.9 ps against an early arrival of 688.2 ps, and
-hold 763.3 ps against a late arrival of 787.1 ps). A path delay that ends at such a port is repeated for
+top-route-13 setup takes 720.1 ps against an early arrival of 696.6 ps, and
+hold 772.1 ps against a late arrival of 795.7 ps). A path delay that ends at such a port is repeated for
 each port with the same amount taken off. Each file therefore holds one mode
 at one corner, and its header lists the arrivals and delays that it used.
 
 ``make handoff-check`` reads each stand-alone file alone in OpenSTA with the
 level's final netlist, its SPEF and its Liberty, and compares the worst
 setup and hold slack inside the level and at its ports with sign-off's. On
-the views of lane-eco-5 and top-route-12 all 72 slacks of the 12 sessions
-lie within 0.048 ps of sign-off's (the limit is 1 ps).
+the views of lane-eco-5 and top-route-13 all 72 slacks of the 12 sessions
+lie within 0.05 ps of sign-off's (the limit is 1 ps).
 
 Use the top's LEF and GDS to place the block and to check your layout. The
 SRAM macros (``fakeram_256x64``, ``fakeram7_128x64`` and
@@ -390,7 +397,7 @@ two folders and at a folder of its own for the logs::
 
     make flat-timing SIGNOFF_TOP_OUT=build/signoff/ltm_top SIGNOFF_LANE_OUT=build/signoff/ltm_lane CHECKS_OUT=build/checks
 
-On top-route-12 with lane-eco-5 it passes in both modes at SS and FF. The
+On top-route-13 with lane-eco-5 it passes in both modes at SS and FF. The
 worst setup is +0.9 ps at SS (the lane's own path into
 ``u_slicer.u_interp.delta1[49]``), and the worst hold +9.7 ps at FF inside a
 lane. Note that in the flat session the top's port budgets count
@@ -400,10 +407,10 @@ differ from the top's own sign-off.
 Open items
 ----------
 
-These misses stand in the pending list of the sign-off configuration, each
-with its figure. Both levels' sign-off runs pass (lane-eco-5 and
-top-route-12), ``levels`` among the top's groups, and so does the flat
-timing of the assembly.
+This miss stands in the pending list of the sign-off configuration, with
+its figure. Both levels' sign-off runs pass (lane-eco-5 and top-route-13),
+``levels`` among the top's groups, and so do the flat timing of the
+assembly and every own check.
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +419,15 @@ timing of the assembly.
    * - item
      - figure
      - run
-   * - core clock tree at FF
-     - At SS every core-clock sink lies within 545 to 645 ps (skew 90.6 ps)
-       and the register clock within its window. At FF the skew is 85.0 ps,
-       but the register-clock divider at 323.2 ps lies 11.1 ps before the
-       window of the mean less 50 ps, since its pad chain is aimed at SS.
-     - top-route-12 with lane-eco-5
    * - lane outline
      - The outline stays 158.544 by 237.6 um with the frozen RTL. The
        scanned placement fills 52.3% of it and the routed lane 56.2%.
      - lane-route-2
+
+Note also that the top's clock trunk has no non-default rule and runs
+beside signal nets on M7, whose coupling moves the lanes' clock arrival by
+up to 18 ps from one route to the next; sign-off times no crosstalk
+(Clocks).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

@@ -429,6 +429,8 @@ top-cts             own trunk and pad chains, trees, timing repair      ``3_plac
 top-grt, top-route  global and detailed route                           ``4_cts.odb``
 top-eco             routed-database ECO                                 ``5_2_route_drt.odb``
 top-eco-round       second ECO round on extracted wires, fill           ``5_2_route_eco1.odb``
+top-clock-trim      clock cells swapped between threshold voltages on   ``5_route_eco2.odb``
+                    extracted wires, no wire changed
 top-final           final report and GDS                                ``5_route.odb``
 lane-check          floorplan and scan target check of the placed lane  ``3_place.odb``
 top-check           the same for the placed top                         ``3_place.odb``
@@ -471,9 +473,11 @@ routed wires, reads the constraints on the propagated tree, and then:
    In the lane, hold on the inputs is repaired against an outside delay of
    0, which serves the shift mode too. At the top, hold checks at the lanes'
    clock pins take 6 ps more, for the difference between flat timing and
-   the lanes' timing views; hold checks from reg_clk to core_clk take 41 ps
-   in place of 8, since in the shift mode the register clock does not pass
-   the divider flop and comes 33 ps earlier at FF; slew is repaired 30%
+   the lanes' timing views; hold checks from reg_clk to core_clk take the
+   constraints' 8 ps plus the register clock's lead over the shift mode's,
+   which the clock tree stage writes for each corner (102 ps at FF and
+   160 ps at SS on top-route-13), since in the shift mode the register
+   clock does not pass the divider flop; slew is repaired 30%
    under the limit, since the ECO's own routing lengthens some nets; and
    HB1xp67 is not used;
 5. legalizes the new and resized cells alone, and routes every signal net
@@ -497,6 +501,19 @@ routing, so that every net but its own new ones is timed on its wires, and:
    net again from the global route. A detailed route that took up only the
    nets of changed cells met 953,487 markers at 30% of its first iteration
    on lane-eco-3's database, which the first round had left with none.
+
+At the top a clock trim stage (``flow/top/clock_trim.tcl``) follows the
+second round. The clock tree stage balances the trunk, the pad chains and
+the divider on the placement's estimate, which takes no coupling, and the
+trunk's routed wires moved the lanes' arrival by up to 18 ps against it.
+The stage extracts the filled database, times it at SS, and swaps clock
+cells between threshold voltages of one footprint: the lane tap to SLVT
+while the lanes' register mean lies after 596 ps, and the divider's pad
+stages to LVT, from the divider back, while the divider lies before
+553 ps. It stops the flow when either stays outside. It writes the swaps
+into an untouched copy of the second round's database, because the
+extraction encodes every wire again and drops the router's patches. No
+wire changes.
 
 ``make lane-check`` holds the placed lane to the floorplan and scan targets:
 utilization on the lane outline, the keep-outs, the channel, corridor and

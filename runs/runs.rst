@@ -73,6 +73,11 @@ top-route-11           sign-off      +15.6     0            +2.1    0         0 
 top-route-12           global route  -63.2     not read     +10.3   0         n/a     scan_en free in flow
 top-route-12           routed, ECO   +12.1     not read     +27.8   0         0       ECO at FF (20 ps), then SS
 top-route-12           sign-off      +9.3      0            +13.4   0         0       SIGNOFF PASS, release 1.0
+top-route-13           global route  -71.0     not read     n/a     0         n/a     scan_en free in flow
+top-route-13           routed, ECO   +31.1     not read     +41.3   0         0       ECO at FF (20 ps), then SS
+top-route-13           sign-off      n/a       n/a          n/a     0         n/a     stopped in drc
+top-route-13           clock trim    n/a       n/a          n/a     0         0       7 cells swapped in Vt
+top-route-13           sign-off      +28.4     0            +12.2   0         0       SIGNOFF PASS, release 1.1
 =====================  ============  ========  ===========  ======  ========  ======  ==================
 
 Records:
@@ -90,5 +95,5 @@ The placement pictures are drawn by ``flow/picture.tcl`` and
 ``flow/picture.py`` from each run's placed database (macros red, cells blue,
 taps grey, signal pins green). The layout pictures of the routed levels,
 ``ltm_lane_layout.png`` (lane-eco-5) and ``ltm_top_layout.png``
-(top-route-12), are drawn by ``make pictures`` from each level's final GDS
+(top-route-13), are drawn by ``make pictures`` from each level's final GDS
 (``flow/layout_picture.py``).
