@@ -166,6 +166,9 @@ Not run:
   the same database byte for byte through the clock tree stage (the
   global route's database differs in its bytes). Its detailed route was
   ended by the kernel for lack of memory after 43 minutes (29 GB), beside
-  the top's sign-off run. Each part was run on its own on the release's inputs: the
+  the top's sign-off run; started again, it wrote the same log as that
+  build, 483,831 um of wire and the same markers at every iteration, in
+  60 minutes. The run was stopped in the lane's first ECO stage, since
+  the rest would not have ended within the working day. Each part was run on its own on the release's inputs: the
   flow stages, whose content keys match those of the release commit, both
   sign-off runs with `--record`, and the own checks.
