@@ -124,18 +124,20 @@ module lane_ingress
   logic                   last_row;
   logic                   frame_end;
   logic                   start_ready;
+  logic                   first_held;
+  logic                   first_waits;
   logic                   drop;
   logic                   error;
 
   assign frame_end = line_end && last_row;
   assign start_ready = head_valid && head_sof && !fin_busy && !start_hold;
   assign drop = (state == IDLE) && head_valid && !head_sof;
-  assign frame_idle = (state == IDLE) && !fin_busy;
+  assign frame_idle = (state == IDLE) && !fin_busy && !first_held;
 
   // pixel step
   always_comb begin
     case (state)
-      IDLE: step = start_ready && out_room && !sl_stall;
+      IDLE: step = (start_ready || first_held) && out_room && !sl_stall;
       FRAME: step = head_valid && out_room && !sl_stall;
       FLUSH: step = out_room && !sl_stall;
       default: step = 1'b0;
@@ -176,6 +178,19 @@ module lane_ingress
       state <= IDLE;
     end else begin
       state <= state_next;
+    end
+  end
+
+  // Hold on to a first pixel that waits for output room
+  // The frame has begun once its first pixel may start, so a copy request
+  // that comes while the pixel waits must wait for the frame's finisher.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_held <= 1'b0;
+    end else if (state == IDLE) begin
+      first_held <= (start_ready || first_held) && !step;
+    end else begin
+      first_held <= 1'b0;
     end
   end
 
@@ -222,7 +237,10 @@ module lane_ingress
   logic accepting;
 
   assign accepting = (state_next == FRAME)
-                  || ((state_next == IDLE) && !fin_busy && !start_hold);
+                  || ((state_next == IDLE) && (first_held || (!fin_busy && !start_hold)));
+
+  // Count a first pixel that waits at the head, also for a copy, as busy.
+  assign first_waits = (state == IDLE) && head_valid && head_sof && !step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,7 +249,7 @@ module lane_ingress
       st_error <= 1'b0;
     end else begin
       px_in_ready <= accepting && (count_next <= LEVEL_BITS'(DEPTH - CREDIT_LAG));
-      st_busy <= (state_next != IDLE);
+      st_busy <= (state_next != IDLE) || first_waits;
       st_error <= error;
     end
   end
