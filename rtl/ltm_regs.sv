@@ -94,6 +94,7 @@ module ltm_regs
   logic                                 commit_request;
   logic                                 commit_blocked;
   logic                                 commit_waiting;
+  logic                                 commit_was_waiting;
   logic                                 write_now;
   logic                                 geometry_valid;
   logic [31:0]                          read_value;
@@ -166,6 +167,16 @@ module ltm_regs
   assign commit_blocked = commit_pending || core_copy_ack || core_copy_busy;
   assign commit_waiting = write_ready && commit_request && commit_blocked;
   assign write_now = write_ready && !commit_waiting;
+
+  // Keep a held commit pending in the cycle in which it is carried out, since
+  // commit_pending is set only at the end of that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_was_waiting <= 1'b0;
+    end else begin
+      commit_was_waiting <= commit_waiting;
+    end
+  end
 
   for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_write_mask
     assign write_mask[8*byte_index+:8] = {8{w_strb[byte_index]}};
@@ -291,7 +302,8 @@ module ltm_regs
     case (ar_word)
       WORD_ID: read_value = ID_VALUE;
       WORD_STATUS: read_value = {22'd0, status_commit_error, status_frame_error, 5'd0,
-                                 core_frame_active, core_gains_valid, commit_pending || commit_waiting};
+                                 core_frame_active, core_gains_valid,
+                                 commit_pending || commit_waiting || commit_was_waiting};
       WORD_WIDTH: read_value = 32'(width);
       WORD_HEIGHT: read_value = 32'(height);
       default: read_value = '0;
