@@ -16,11 +16,12 @@ set_timing_derate -net_delay -late 1.05
 
 # Derate the SRAM macros
 # Their Liberty views exist only at the typical corner, so they take twice the
-# standard derate on delay and on their setup times. Their hold times keep no
-# derate, because an early derate below 1 would shorten them.
+# standard derate on delay and on their setup and hold times. The early check
+# derate lengthens the hold times.
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64} {
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+  set_timing_derate -cell_check -early 1.10 [get_lib_cells */$macro]
   set_timing_derate -cell_check -late 1.10 [get_lib_cells */$macro]
 }
 
