@@ -17,15 +17,16 @@ source constraints/ltm_common.sdc
 
 # Budget the spine ports
 # Every lane port meets a spine station register on the other side, and each
-# side owns half of the period after uncertainty. The station that launches
-# into the lane is clocked no earlier than the lane's mean arrival, so the
-# shortest outside delay is the station's fast clock-to-output.
+# side owns half of the period after uncertainty. The top's tree clocks the
+# stations that launch into the lane up to about 33 ps before the lane's mean
+# arrival at FF, and a station's fastest clock-to-output is 28 ps, so the
+# shortest outside delay is -5 ps. The budget keeps 5 ps more for the layout.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set inputs [get_ports -filter "direction == input" {rst_n px_* cfg_* xchg_* scan_in}]
 set outputs [all_outputs]
 set_input_delay {*}$core -max 460 $inputs
-set_input_delay {*}$core -min 25 $inputs
+set_input_delay {*}$core -min -10 $inputs
 set_output_delay {*}$core -max 460 $outputs
 set_output_delay {*}$core -min 0 $outputs
 if {$scan_en_free} {
