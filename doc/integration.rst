@@ -97,18 +97,20 @@ instance     origin (um)       orientation  pin cluster
 ``u_lane3``  0.432, 23.784     MX           east edge, upper end
 ===========  ================  ===========  ======================
 
-Every lane input is captured by a flop at the pin, and every output leaves
-a flop. The other end of each pin is one register of the spine or a port of
-the top, and the lane's constraints give each side of that register stage
-half of the usable period (Adhafera-LTM specification, section Lane port
-budgets). The first table below gives the reference of the budgets. The
-constraints pick it on the routed tree as the lane register whose clock
-arrival is nearest the mean, and because every session picks again, another
-session can take a different register within a fraction of a ps of the same
-arrival. In the lane's own sessions a BUFx2 drives its clock pin, as its
-constraints say, so these arrivals are the lane's insertion delay under that
-driver. In the assembly the trunk drives the pin instead, and the lane's
-insertion is given in the clock latency table.
+Every lane input but ``rst_n`` is captured by a flop at the pin, and every
+output leaves a flop. The other end of each pin is one register of the spine
+or a port of the top, and the lane's constraints give each side of that
+register stage half of the usable period (Adhafera-LTM specification, section
+Lane port budgets). ``rst_n`` drives the synchronous resets inside the lane
+directly, so the lane's half of the period also covers the buffer tree that
+placement builds for it. The first table below gives the reference of the
+budgets. The constraints pick it on the routed tree as the lane register
+whose clock arrival is nearest the mean, and because every session picks
+again, another session can take a different register within a fraction of a
+ps of the same arrival. In the lane's own sessions a BUFx2 drives its clock
+pin, as its constraints say, so these arrivals are the lane's insertion delay
+under that driver. In the assembly the trunk drives the pin instead, and the
+lane's insertion is given in the clock latency table.
 
 The second table lists every signal pin from the bottom edge up. The delay
 columns are the input or output delay that the lane's constraints set
@@ -228,7 +230,7 @@ Resets
 are asynchronous and active low, and both are synchronized on ``clk`` inside
 the block, so you can assert and release them at any time while ``clk``
 runs. Each must stay asserted for at least 16 cycles of ``clk`` with ``clk``
-running. This covers the block's own bounds (6 cycles for ``rst_n``, 3 for
+running. This covers the block's own bounds (5 cycles for ``rst_n``, 3 for
 ``reg_rst_n`` and 6 for both together) with margin (Adhafera-LTM
 specification, section Minimum lengths).
 

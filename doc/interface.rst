@@ -89,7 +89,9 @@ taken and dropped. Malformed frames are handled as the specification's
 frame control says, and each case sets ``STATUS.FRAME_ERROR``.
 
 After a core-domain reset ``s_axis_tready`` stays low until the committed
-configuration has been copied to the lanes.
+configuration has been copied to the lanes. The lanes first clear their
+grids, so the first beat after a core reset can be taken at the 201st rising
+edge of ``clk`` after ``rst_n`` rises, and not before.
 
 Registers
 ---------
@@ -102,18 +104,18 @@ not listed read 0, ignore writes and respond OKAY. Writes and reads are
 handled independently, with one transfer of each kind outstanding. ``aw``
 and ``w`` may arrive in either order or together.
 
-==========  ==========  ======  ==========  =========================================
-address     name        access  reset       fields
-==========  ==========  ======  ==========  =========================================
-``0x000``   ID          RO      0x4C544D08  engine code and ``BINS`` in bits 7:0
-``0x004``   CONTROL     WO      0           bit 0 COMMIT: write 1 to commit the working set
-``0x008``   STATUS      RO/W1C  0           see below
-``0x010``   WIDTH       RW      1024        bits 10:0, stripe width ``W``
-``0x014``   HEIGHT      RW      2560        bits 11:0, frame height ``H``
-``0x100``   CURVE0[k]   RW      256         ``0x100 + 4k``, k = 0 .. 16, bits 8:0, knots of ``r0``
-``0x180``   CURVE1[k]   RW      256         ``0x180 + 4k``, bits 8:0, knots of ``r1``
-``0x200``   CURVE2[k]   RW      112 k       ``0x200 + 4k``, bits 11:0, knots of ``r2``
-==========  ==========  ======  ==========  =========================================
+==========  ==========  ============  ==========  =========================================
+address     name        access        reset       fields
+==========  ==========  ============  ==========  =========================================
+``0x000``   ID          RO            0x4C544D08  engine code and ``BINS`` in bits 7:0
+``0x004``   CONTROL     WO, reads 0   0           bit 0 COMMIT: write 1 to commit the working set
+``0x008``   STATUS      RO/W1C        0           see below
+``0x010``   WIDTH       RW            1024        bits 10:0, stripe width ``W``
+``0x014``   HEIGHT      RW            2560        bits 11:0, frame height ``H``
+``0x100``   CURVE0[k]   RW            256         ``0x100 + 4k``, k = 0 .. 16, bits 8:0, knots of ``r0``
+``0x180``   CURVE1[k]   RW            256         ``0x180 + 4k``, bits 8:0, knots of ``r1``
+``0x200``   CURVE2[k]   RW            112 k       ``0x200 + 4k``, bits 11:0, knots of ``r2``
+==========  ==========  ============  ==========  =========================================
 
 The reset curves give every cell energy 256, so unity gains, and spread the
 bins evenly over the whole input range (``CURVE2[k] = 112 k``, 1,792 at
@@ -132,9 +134,10 @@ bit   name              access  meaning
 ====  ================  ======  =====================================================
 
 GAINS_VALID sets when the finisher of the first frame after a core reset
-has stored its gains, which is after that frame's last output beat and
-before FRAME_ACTIVE falls. FRAME_ACTIVE is high from the first beat that
-the lanes take of a frame until they are idle again.
+has stored its gains, before FRAME_ACTIVE falls. Beats of that frame can
+then still wait at ``m_axis`` while ``m_axis_tready`` is low. FRAME_ACTIVE
+is high from the first beat that the lanes take of a frame until they are
+idle again.
 
 Commit
 ~~~~~~
@@ -143,12 +146,13 @@ Writing 1 to CONTROL.COMMIT copies WIDTH, HEIGHT and the 51 curve knots
 into the committed set in one step, and sets COMMIT_PENDING. The lanes take
 the committed set at the next point between frames: at once if they are
 idle, else after the finisher of the frame in progress. COMMIT_PENDING
-clears when the copy has ended. The first frame that starts after that uses
-the new set.
+clears when the copy has ended. A frame starts at the edge at which
+``s_axis`` takes its first beat. It uses the new set if the commit's write
+response became valid at an earlier edge, and the set before it otherwise.
 
-* A commit while COMMIT_PENDING is set is held: its write response comes
-  after the pending copy has ended, and it then commits the working set as
-  it stands at that time.
+* A commit while COMMIT_PENDING is set, or while the copy that follows a
+  core reset runs, is held: its write response comes after that copy has
+  ended, and it then commits the working set as it stands at that time.
 * A commit with WIDTH outside 32 .. 1,024 or not a multiple of 8, or HEIGHT
   outside 16 .. 2,560 or not a multiple of 16, commits nothing, sets
   COMMIT_ERROR and responds SLVERR.
@@ -183,8 +187,11 @@ reset                effect
                      rising edges of ``clk`` after it rises, so no channel completes
                      a handshake while the logic behind it is in reset. A transfer
                      that is still open when the channels close gets no response.
-                     The lanes keep their active configuration and go on processing.
-                     A copy in progress restarts with the reset values.
+                     The lanes keep their active configuration and go on processing,
+                     unless a commit's copy has not yet sent its last word. That copy
+                     restarts with the reset values, which the lanes take at their
+                     next point between frames, and a commit made before it has
+                     ended is held until then.
 both                 Both of the above; the register clock stops while both are
                      asserted and restarts in a fixed phase. The AXI4-Lite channels
                      open 12 edges after both are released together.
@@ -193,8 +200,11 @@ both                 Both of the above; the register clock stops while both are
 Lane partition ports
 --------------------
 
-Every lane input is captured by a register at the port and every output
-leaves a register.
+Every lane input but ``rst_n`` is captured by a register at the port, and
+every output leaves a register. ``rst_n`` drives the synchronous resets of
+the lane's units directly, through a buffer tree that must fit in the
+lane's share of the port budget (Adhafera-LTM specification, section Lane
+port budgets).
 
 ========================  ===  =====  ============================================
 port                      dir  width  meaning

@@ -194,8 +194,9 @@ Each lane works on its own active copy of the configuration: ``W``, ``H``,
 working set and then commits it. A commit copies the working set into a
 separate committed set in one step, so later writes to the working set never
 reach the lanes until the next commit. The committed set is copied to the
-lanes between frames, over one broadcast bus. A frame and its finisher always
-use the set that was active when the frame started.
+lanes between frames, over one broadcast bus. A frame and its finisher use
+one set, chosen when the frame starts (Adhafera-LTM interface, section
+Commit).
 
 The copy runs when a commit is pending and every lane is between frames:
 after its finisher and before the first pixel of the next frame. A lane that

@@ -107,10 +107,10 @@ edge     effect of ``rst_n`` low
 4        stripe FIFOs and counters, copy sequencer and status flops of the
          top reset
 5        ``rst_n`` low at the lane pins, after the two stations
-7        lane outputs at their reset values, one port register and one
-         output register behind the pin
-8        the centre stations carry the lanes' reset outputs
-9        the foot stations carry them to the top
+6        lane outputs at their reset values, because ``rst_n`` resets the
+         lane's flops directly
+7        the centre stations carry the lanes' reset outputs
+8        the foot stations carry them to the top
 =======  ===================================================================
 
 The register clock runs on in its phase, and the registers and the
@@ -123,8 +123,9 @@ lanes have taken the copy and raised ``px_in_ready`` again.
 The ready flop takes its credits from the centre stations from edge *L* + 3,
 and the FIFOs and the copy sequencer read the foot stations from edge
 *L* + 4, so by then both must carry the lanes' reset outputs. This needs *L*
-of at least 6. A simulation of the top with stub lanes fails at 5 (a stale
-credit opens ``s_axis_tready`` before the copy) and passes at 6.
+of at least 5. A shorter reset can let a stale credit open ``s_axis_tready``
+before the copy. The bound is counted from the RTL and not simulated,
+because the testbench holds every reset for 16 cycles.
 
 Register reset alone
 ^^^^^^^^^^^^^^^^^^^^
@@ -178,7 +179,7 @@ Minimum lengths
 ======================  =======  ==========================================
 reset                   cycles   bound
 ======================  =======  ==========================================
-``rst_n``               6        the centre and foot stations must hold the
+``rst_n``               5        the centre and foot stations must hold the
                                  lanes' reset outputs when the top leaves
                                  reset
 ``reg_rst_n``           3        the core view of the register reset must
