@@ -437,10 +437,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$delayed == 0} break
   clock_plan::retime
 }
+# Stop short of the target rather than pass it, because a stage too many
+# takes most of the SRAM inputs' lead away.
 set sram_target [expr {$target - $::env(LTM_SRAM_LEAD)}]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set now [lindex [clock_plan::spread $sram_pins slow] 2]
-  set stages [expr {round(($sram_target - $now) / $step)}]
+  set stages [expr {int(floor(($sram_target - $now) / $step))}]
   puts [format "clock plan: SRAM clock pins at %.1f ps on average at SS, target %.1f ps" $now $sram_target]
   if {$stages <= 0} break
   clock_plan::delay [$sram_root getName] A $stages $delay_cell
