@@ -69,7 +69,8 @@
       "+test=sweep +kind=core",
       "+test=sweep +kind=reg",
       "+test=sweep +kind=both",
-      "+test=gains"
+      "+test=gains",
+      "+test=commits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,7 +22,10 @@ The model is ordered by events, not by cycles. A commit made while the
 lanes are between frames is copied at once, and a frame's output is produced
 when its last input beat has been taken. The testbench therefore only
 places a commit or a reset where its outcome does not depend on latency, and
-it polls ``STATUS`` before it starts the frame that must see a new set.
+it polls ``STATUS`` before it starts the frame that must see a new set. The
+``commits`` run is the exception: it places a commit at a measured edge
+against a frame's first beat, and the generator puts the commit before the
+frame or inside it as that order requires.
 
 Run ``python3 model/ltm_model.py`` to check the model on its own. The
 self-test works small cases of each formula by hand, checks that unity gains
@@ -183,6 +186,13 @@ asserted for 16 cycles.
        (``FRAME_ERROR`` set, output unchanged); then gains of 3.0, which
        clamp the output at both ends.
      - none
+   * - ``test=commits``
+     - A second commit held behind the copy of the first, accepted and then
+       rejected, with ``STATUS`` read back to back; a commit's write response
+       and a frame's first beat placed from 3 cycles apart one way to 3 the
+       other; a commit while the next frame's first beat waits behind a
+       stalled sink. See below.
+     - A configuration copy that mixes two sets (R6)
 
 Each offset of a sweep changes the frame height and one knot of ``r2``
 and commits them. The offsets differ only in where the reset falls, so
@@ -202,6 +212,40 @@ the work around the reset is kept short:
   reset then cuts off its finisher, whose gains the next offset's reset
   would drop unseen.
 
+The ``commits`` run orders events by edges of ``clk``. A write response or
+read data becomes valid at the edge after which ``s_axil_bvalid`` or
+``s_axil_rvalid`` is first seen high, and a first beat is taken at the edge at
+which ``s_axis`` takes it. The run checks these rules:
+
+* A frame uses a commit whose write response became valid at an earlier edge
+  than the frame's first beat. A later commit goes to the frame after it. The
+  run measures the response time of a commit at idle (4 cycles, with ``aw``
+  and ``w`` together) and then places the first beat at each spacing from 3
+  cycles before the response to 3 cycles after it. It fails if a spacing is
+  missed. The commits alternate between two curve sets, so each frame and the
+  frame after it show which set was used.
+* ``STATUS.FRAME_ACTIVE`` reads 1 in every read whose data became valid 24 or
+  more cycles after the first beat, up to 200 cycles after it. The interface
+  gives no figure. A frame that starts at once shows within 10 to 17 cycles,
+  and at spacings of 1 to 3 cycles the first beat waits in the lanes through
+  the copy.
+* A commit made while the next frame's first beat waits at a stalled sink
+  goes to the frame after it. The sink stops with 19 beats of a 32 by 16
+  frame still to come. The lanes then end the flush and the finisher, but the
+  next frame's first pixel has no output room. With one beat more the flush
+  cannot end, and with one less the pixel steps at once, so the run fails
+  unless the input stops within the first row. The commit is written 100
+  cycles after the first beat and the sink resumes 300 cycles after the
+  commit's response. Until then ``FRAME_ACTIVE`` and ``COMMIT_PENDING`` must
+  read 1. The waiting frame must use the old curves and the frame after it
+  the new ones.
+* ``COMMIT_PENDING`` reads 1 from the first commit's response up to the edge
+  of the held commit's response, that edge included, because a read returns
+  the value from before a write whose response becomes valid at the same edge.
+  The reads start 0 to 3 register cycles after the held commit is launched.
+  The accepted and the rejected case each fail unless one read became valid
+  at the same edge as the held response.
+
 Running
 -------
 
@@ -217,8 +261,9 @@ testbench with the lane as ``dut.u_lane0`` to ``dut.u_lane3``.
 Results
 -------
 
-All eleven runs pass on the RTL, and the workload takes every frame at one
-beat a cycle (``bench_gpixel_per_s`` 4.2418 at 943 ps).
+All twelve runs pass on the RTL, and the workload takes every frame at one
+beat a cycle (``bench_gpixel_per_s`` 4.2418 at 943 ps). The ``commits`` run,
+which was added after the table below, takes 30,372 cycles.
 
 The ``stalls`` and ``sweep`` runs were shortened to bring the runs under
 the 40 s limit with a margin. Before, both ``stalls`` runs sent the same
@@ -377,9 +422,8 @@ input.
 Not covered
 -----------
 
-* Unaligned register addresses, and a rejected commit held behind a
-  pending one, are not exercised, because the interface does not give their
-  outcome.
+* Unaligned register addresses are not exercised, because the interface
+  does not give their outcome.
 * Scan shift is a separate script and is not part of this testbench.
 * The four-state check does not look at ``scan_out``, nor at data outputs
   beyond the equality of the one frame.

@@ -341,6 +341,14 @@ module ltm_tb;
   logic w_pending = 1'b0;
   longint write_launch_cycle = 0;
   longint write_response_cycle = 0;
+  logic write_together = 1'b0;
+  int arrangement;
+
+  // Edges at which the register responses last became valid
+  longint write_valid_cycle = 0;
+  longint read_valid_cycle = 0;
+  logic bvalid_before = 1'b0;
+  logic rvalid_before = 1'b0;
 
   // Check every core edge
   always @(posedge clk) begin
@@ -537,6 +545,18 @@ module ltm_tb;
     end
   endtask
 
+  // Note the edge that raised each register response
+  always @(negedge clk) begin
+    if (s_axil_bvalid && !bvalid_before) begin
+      write_valid_cycle = cycle;
+    end
+    if (s_axil_rvalid && !rvalid_before) begin
+      read_valid_cycle = cycle;
+    end
+    bvalid_before = s_axil_bvalid;
+    rvalid_before = s_axil_rvalid;
+  end
+
   // Drive the ports half a cycle after each edge
   always @(negedge clk) begin
     drive_source();
@@ -602,7 +622,11 @@ module ltm_tb;
           s_axil_awaddr = write_address;
           s_axil_wdata = write_data;
           s_axil_wstrb = write_strobe;
-          case (random_below(3))
+          arrangement = random_below(3);
+          if (write_together) begin
+            arrangement = 2;
+          end
+          case (arrangement)
             0: begin
               aw_pending = 1'b0;
               w_pending = 1'b1;
@@ -1681,6 +1705,324 @@ module ltm_tb;
     check_status(FRAME_ERROR, 1'b0);
   endtask
 
+  // Commits against the start of a frame
+  // The interface gives no time from a first beat at s_axis to FRAME_ACTIVE
+  // in STATUS. A frame that starts at once shows within 10 to 17 cycles,
+  // through the spine stations and the register clock, so 24 are allowed.
+  localparam int FRAME_ACTIVE_LAG = 24;
+  localparam int RACE_FIRST = -3;
+  localparam int RACE_LAST = 3;
+  localparam int HELD_READ_DELAYS = 4;
+  localparam int COPY_WORDS = 55;
+  localparam int STALL_BEATS = 19;
+
+  longint watch_first_beat;
+  int active_reads;
+  int active_misses;
+  int active_first_miss;
+  int active_seen;
+
+  task automatic watch_start(input longint first_beat);
+    watch_first_beat = first_beat;
+    active_reads = 0;
+    active_misses = 0;
+    active_first_miss = -1;
+    active_seen = -1;
+  endtask
+
+  // Read STATUS, and judge FRAME_ACTIVE by the edge that raised the read data
+  task automatic watch_read(output logic [31:0] status);
+    int after;
+    read(ADDR_STATUS, status);
+    after = int'(read_valid_cycle - watch_first_beat);
+    if (status[FRAME_ACTIVE] && active_seen < 0) begin
+      active_seen = after;
+    end
+    if (after >= FRAME_ACTIVE_LAG) begin
+      active_reads++;
+      if (!status[FRAME_ACTIVE]) begin
+        if (active_misses == 0) begin
+          active_first_miss = after;
+        end
+        active_misses++;
+      end
+    end
+  endtask
+
+  task automatic watch_end(input string what);
+    $display("cycle %0d: %s: FRAME_ACTIVE first read 1 at %0d cycles after the first beat, %0d reads judged", cycle,
+             what, active_seen, active_reads);
+    if (active_reads == 0) begin
+      fail($sformatf("%s: no STATUS read to judge FRAME_ACTIVE", what));
+    end else if (active_misses != 0) begin
+      fail($sformatf("%s: FRAME_ACTIVE read 0 in %0d of %0d reads from %0d cycles after the first beat", what,
+                     active_misses, active_reads, active_first_miss));
+    end
+  endtask
+
+  task automatic wait_output_beats(input longint target);
+    int waited;
+    waited = 0;
+    while (output_beats < target) begin
+      step();
+      waited++;
+      if (waited > STUCK_CYCLES) begin
+        fail("output stuck");
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Step until a write started now is launched at the next edge
+  task automatic wait_register_launch();
+    while (!reg_clk_phase) begin
+      step();
+    end
+  endtask
+
+  // Commit at idle with a read delay, and a second commit held behind its copy
+  task automatic held_commit(input logic rejected, input int delay, output logic met);
+    logic [31:0] status;
+    logic [1:0] response;
+    longint first_edge;
+    longint held_edge;
+    longint started;
+    longint valid_cycles[$];
+    logic [31:0] values[$];
+    int misses;
+    int first_miss;
+    wait_idle();
+    commit();
+    first_edge = write_valid_cycle;
+    if (rejected) begin
+      case_writes();
+    end
+    write_start(ADDR_CONTROL, 32'd1);
+    step(2 * delay);
+
+    // Read STATUS back to back until the held commit is answered
+    started = cycle;
+    while (!write_done) begin
+      read(ADDR_STATUS, status);
+      valid_cycles.push_back(read_valid_cycle);
+      values.push_back(status);
+      if (cycle > started + 5000) begin
+        fail("held commit not answered");
+        finish_bench();
+      end
+    end
+    read(ADDR_STATUS, status);
+    valid_cycles.push_back(read_valid_cycle);
+    values.push_back(status);
+    write_wait(response);
+    held_edge = write_valid_cycle;
+    if (response !== (rejected ? SLVERR : OKAY)) begin
+      fail($sformatf("held commit: response %b", response));
+    end
+    if (held_edge < first_edge + COPY_WORDS) begin
+      fail($sformatf("held commit answered %0d cycles after the first, before its copy could end",
+                     held_edge - first_edge));
+    end
+
+    // Judge every read up to the held commit's response
+    met = 1'b0;
+    misses = 0;
+    first_miss = 0;
+    foreach (valid_cycles[i]) begin
+      if (valid_cycles[i] > first_edge && valid_cycles[i] <= held_edge && !values[i][COMMIT_PENDING]) begin
+        if (misses == 0) begin
+          first_miss = int'(held_edge - valid_cycles[i]);
+        end
+        misses++;
+      end
+      if (valid_cycles[i] == held_edge) begin
+        met = 1'b1;
+        $display("cycle %0d: read delay %0d: STATUS %h with the held commit's response, %0d cycles after the first",
+                 cycle, delay, values[i], held_edge - first_edge);
+      end
+    end
+    if (misses != 0) begin
+      fail($sformatf("read delay %0d: COMMIT_PENDING 0 in %0d reads while a commit was held, %0d cycles before it",
+                     delay, misses, first_miss));
+    end
+    if (rejected) begin
+      check_status(COMMIT_ERROR, 1'b1);
+      write(ADDR_STATUS, 32'd1 << COMMIT_ERROR);
+      case_writes();
+    end
+    wait_commit_done();
+  endtask
+
+  task automatic run_commits();
+    logic [31:0] status;
+    logic [1:0] response;
+    longint beats_before;
+    longint outputs_before;
+    longint first_beat;
+    longint commit_edge;
+    longint release_cycle;
+    logic launched;
+    logic answered;
+    logic released;
+    int row_beats_taken;
+    int pending_reads;
+    int pending_misses;
+    int latency;
+    int queue_delay;
+    int spacing_seen;
+    int met;
+    logic coincident;
+
+    // First frame, so that the curves show in the gains
+    case_writes();
+    commit();
+    wait_commit_done();
+    send_frame();
+    wait_traffic();
+
+    // Second commit held behind the first one's copy, then a rejected one
+    for (int rejected = 0; rejected < 2; rejected++) begin
+      $display("cycle %0d: commit held behind a copy, %s", cycle, rejected ? "rejected" : "accepted");
+      met = 0;
+      for (int delay = 0; delay < HELD_READ_DELAYS; delay++) begin
+        held_commit(rejected != 0, delay, coincident);
+        met += int'(coincident);
+      end
+      if (met == 0) begin
+        fail("no STATUS read became valid at the edge of the held commit's response");
+      end
+    end
+
+    // Measure the response time of a commit launched at a register edge
+    wait_idle();
+    write_together = 1'b1;
+    wait_register_launch();
+    write_start(ADDR_CONTROL, 32'd1);
+    write_wait(response);
+    if (response != OKAY) begin
+      fail("commit at idle not accepted");
+    end
+    latency = int'(write_valid_cycle - write_launch_cycle);
+    $display("cycle %0d: commit response %0d cycles after its launch", cycle, latency);
+    wait_commit_done();
+
+    // Place the first beat of a frame at each spacing from a commit's response
+    // A write started while reg_clk_phase is high launches at the next edge,
+    // and a frame queued now has its first beat taken two edges later.
+    for (int spacing = RACE_FIRST; spacing <= RACE_LAST; spacing++) begin
+      case_writes();
+      wait_idle();
+      wait_input_ready();
+      queue_delay = latency + spacing - 1;
+      if (queue_delay < 0) begin
+        fail($sformatf("spacing %0d cannot be placed with a response time of %0d", spacing, latency));
+        finish_bench();
+      end
+      beats_before = accepted_beats;
+      wait_register_launch();
+      write_start(ADDR_CONTROL, 32'd1);
+      step(queue_delay);
+      send_frame();
+      write_wait(response);
+      if (response != OKAY) begin
+        fail($sformatf("spacing %0d: commit response %b", spacing, response));
+      end
+      wait_accepted(beats_before + 1);
+      spacing_seen = int'(frame_first_cycle - write_valid_cycle);
+      $display("cycle %0d: spacing %0d: response at %0d, first beat at %0d", cycle, spacing, write_valid_cycle,
+               frame_first_cycle);
+      if (spacing_seen != spacing) begin
+        fail($sformatf("spacing %0d not placed: first beat %0d cycles after the response", spacing,
+                       spacing_seen));
+      end
+      watch_start(frame_first_cycle);
+      while (cycle < frame_first_cycle + 200) begin
+        watch_read(status);
+      end
+      watch_end($sformatf("spacing %0d", spacing));
+      wait_traffic();
+    end
+    write_together = 1'b0;
+    check_status(FRAME_ERROR, 1'b0);
+
+    // Commit while a first beat waits behind a stalled sink
+    $display("cycle %0d: commit while a first beat waits at a stalled sink", cycle);
+    case_writes();
+    wait_idle();
+    beats_before = accepted_beats;
+    outputs_before = output_beats;
+    send_frame();
+    send_frame();
+
+    // Stop the sink with 19 beats of the first frame still to come
+    // The lanes then flush and finish that frame, but have no output room
+    // for the next frame's first pixel. With one beat more they cannot end
+    // the flush, and with one less the first pixel steps at once. The sink's
+    // ready for the next edge is already set, so one more beat leaves.
+    wait_output_beats(outputs_before + frame_width * frame_height - STALL_BEATS - 1);
+    sink_ready_percent = 0;
+    wait_accepted(beats_before + frame_width * frame_height + 1);
+    first_beat = frame_first_cycle;
+    $display("cycle %0d: first beat of the second frame taken at %0d, %0d beats out", cycle, first_beat,
+             output_beats - outputs_before);
+    if (output_beats - outputs_before != frame_width * frame_height - STALL_BEATS) begin
+      fail("sink not stopped as planned");
+    end
+
+    // Commit 100 cycles after that beat, and release the sink 300 cycles later
+    watch_start(first_beat);
+    launched = 1'b0;
+    answered = 1'b0;
+    released = 1'b0;
+    pending_reads = 0;
+    pending_misses = 0;
+    while (!released || cycle < release_cycle + 40) begin
+      watch_read(status);
+      if (answered && read_valid_cycle > commit_edge) begin
+        pending_reads++;
+        if (!status[COMMIT_PENDING]) begin
+          pending_misses++;
+        end
+      end
+      if (!launched && cycle >= first_beat + 100) begin
+        row_beats_taken = int'(accepted_beats - beats_before) - frame_width * frame_height;
+        $display("cycle %0d: commit with %0d beats of the second frame taken", cycle, row_beats_taken);
+        if (row_beats_taken >= frame_width) begin
+          fail("the second frame did not wait for output room");
+        end
+        write_start(ADDR_CONTROL, 32'd1);
+        launched = 1'b1;
+      end
+      if (launched && !answered && write_done) begin
+        answered = 1'b1;
+        commit_edge = write_valid_cycle;
+        if (write_aborted || write_response != OKAY) begin
+          fail($sformatf("commit while the first beat waits: response %b", write_response));
+        end
+        send_frame();
+      end
+      if (answered && !released && cycle >= commit_edge + 300) begin
+        sink_ready_percent = 100;
+        released = 1'b1;
+        release_cycle = cycle;
+        $display("cycle %0d: sink ready again", cycle);
+      end
+      if (!answered && cycle > first_beat + 5000) begin
+        fail("commit while the first beat waits: no response");
+        finish_bench();
+      end
+    end
+    watch_end("stalled sink");
+    if (pending_reads == 0 || pending_misses != 0) begin
+      fail($sformatf("COMMIT_PENDING read 0 in %0d of %0d reads while the frame ahead of the copy waited",
+                     pending_misses, pending_reads));
+    end
+    wait_traffic();
+    check_status(FRAME_ERROR, 1'b0);
+    wait_commit_done();
+    expect_tag(TAG_END);
+  endtask
+
   // Scenario
   initial begin
     string file;
@@ -1717,6 +2059,7 @@ module ltm_tb;
       "resets": run_resets();
       "sweep": run_sweep();
       "gains": run_gains();
+      "commits": run_commits();
       default: fail({"unknown test ", test_name});
     endcase
     step(50);

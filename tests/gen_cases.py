@@ -466,11 +466,56 @@ def sweep(kind):
     return cases
 
 
+# Spacings, in cycles, from a commit's write response to the first beat of a frame
+RACE_SPACINGS = (-3, -2, -1, 0, 1, 2, 3)
+HELD_READ_DELAYS = 4
+
+
+def commits():
+    """Commits held behind a copy, and commits against the first beat of a frame."""
+    cases = Cases("commits")
+    cases.config(32, 16, CURVES_A)
+    cases.commit()
+    cases.frame(m.KIND_TEXTURE, 0x801, TEXTURE_FINE)
+
+    # Second commit held behind the copy of the first, then a rejected one
+    for rejected in (False, True):
+        for _ in range(HELD_READ_DELAYS):
+            cases.commit()
+            if rejected:
+                cases.writes([(m.ADDR_WIDTH, 36)])
+                cases.commit(m.SLVERR)
+                cases.writes([(m.ADDR_WIDTH, 32)])
+            else:
+                cases.commit()
+
+    # Measure the response time of a commit at idle
+    cases.commit()
+
+    # A frame takes a commit whose response came at an earlier edge than its
+    # first beat, else the frame after it does
+    for index, spacing in enumerate(RACE_SPACINGS):
+        cases.config(32, 16, CURVES_B if index % 2 == 0 else CURVES_A)
+        seed = 0x810 + index
+        if spacing > 0:
+            cases.commit()
+            cases.frame(m.KIND_TEXTURE, seed, TEXTURE_FINE)
+        else:
+            cases.frame(m.KIND_TEXTURE, seed, TEXTURE_FINE, during=cases.commit)
+
+    # Commit while the next frame's first beat waits behind a stalled sink
+    cases.config(32, 16, CURVES_A)
+    cases.frame(m.KIND_TEXTURE, 0x820, TEXTURE_FINE)
+    cases.frame(m.KIND_TEXTURE, 0x821, TEXTURE_FINE, during=cases.commit)
+    cases.frame(m.KIND_TEXTURE, 0x822, TEXTURE_FINE)
+    return cases
+
+
 def main():
     m.selftest()
     os.makedirs(CASES, exist_ok=True)
     runs = [workload, frames, config_run, lambda: stalls("narrow"), lambda: stalls("wide"), framing, resets,
-            lambda: sweep("core"), lambda: sweep("reg"), lambda: sweep("both")]
+            lambda: sweep("core"), lambda: sweep("reg"), lambda: sweep("both"), commits]
     for run in runs:
         run().save()
 
