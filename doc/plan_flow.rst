@@ -271,8 +271,11 @@ drop at the workload's activity is measured by sign-off.
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
-Every lane port is registered inside the lane, and on the other side meets a
-spine station in the center channel or ``ltm_xchg``, one register stage away.
+Every lane port meets a spine station in the center channel or ``ltm_xchg``
+on the other side, one register stage away, and every port but ``rst_n`` is
+registered inside the lane. ``rst_n`` drives the units' synchronous resets
+directly, so its buffer tree from the pin to those flops must fit in the lane
+share below.
 The usable part of the period is split evenly between the two sides. Each
 side's share holds its own clock offset within the plan's window, its wire
 and its register.
@@ -290,16 +293,20 @@ outside use: up to 130 um of spine wiring        80       one repeater
 outside use: station offset in the window       50       stations clocked late or early
 lane use: port buffer, wire, setup              50
 lane use: own sink offset in the window         50
-input delay (min)                               25       fast clock-to-output of a station
+input delay (min)                               -10      station lead at FF less its clock-to-output
 output delay (min)                              0
 ==============================================  =======  =====================================
 
-The minimum input delay holds because a station that launches into a lane is
-clocked in the late half of the window, no earlier than the lane's mean
-arrival, and its fastest clock-to-output at FF is 28 ps. The minimum output
-delay of 0 holds because a station that captures from a lane is clocked in
-the early half. In shift mode every lane and top port takes 4,000 ps (40% of
-the 10 ns period) on either side, with a minimum of 0.
+The minimum delays follow the clock placement as built (see Clock plan). The
+top clocks every one of its core clock registers, the stations included,
+ahead of the lanes' mean arrival: at FF a station is clocked up to 33 ps
+before that mean, and its fastest clock-to-output is 28 ps, so its output
+can change 5 ps before the mean. The minimum input delay of -10 ps keeps
+another 5 ps for the layout to move, and the lane meets hold against it with
+hold buffers behind its pins. The minimum output delay of 0 holds because
+every station that captures from a lane is clocked before the lane's mean
+arrival. In shift mode every lane and top port takes 4,000 ps (40% of the
+10 ns period) on either side, with a minimum of 0.
 
 Clock plan
 ~~~~~~~~~~
@@ -311,19 +318,24 @@ hang from the same trunk with padding to the same total. The plan holds
 every sink in these windows at the slow corner, and checks the same windows
 at the fast corner.
 
-=================================  ===============  ===================================
-sinks                              window at SS     place in the window
-=================================  ===============  ===================================
-core clock, all sinks              545 to 645       595 mean
-register clock, all sinks          664 to 764       714 mean
-SRAM clock pins                    545 to 580       early edge
-flops that feed SRAM inputs        595 to 645       late half, 65 ps after the macros
-stations launching into a lane     595 to 645       late half
-stations capturing from a lane     545 to 595       early half
-=================================  ===============  ===================================
+=================================  ===============  ===============================
+sinks                              window at SS     as built at SS
+=================================  ===============  ===============================
+core clock, all sinks              545 to 645       554.0 to 634.2, mean 593.6
+register clock, all sinks          664 to 764       734.4 to 744.0
+SRAM clock pins                    545 to 580       554.0 to 578.2
+lane registers                     545 to 645       570.6 to 634.2
+top core clock registers           545 to 645       555.1 to 593.8
+=================================  ===============  ===============================
 
-The macro-to-flop offset shrinks to about 39 ps at FF, where cell delay falls
-and wire delay does not, so the offsets are set for FF. HB1xp67 is freed from
+The figures are those of lane-eco-5 and top-route-14, from the clock latency
+table of the integration notes. The top's own registers, the stations that
+launch into a lane and those that capture from it alike, hang from the trunk
+with one padding, and sit in the early half of the window, before the lanes'
+mean of 594.2 ps. The lane's port budgets are set for that (Lane port
+budgets). On the mean, the SRAM clock pins lead the lane registers by 30 ps
+at SS and 22 ps at FF. No flow step clocks the flops that feed SRAM inputs later than the other
+registers, so hold repair meets the SRAM inputs with buffers. HB1xp67 is freed from
 the platform's list of barred cells for hold repair after the tree is built,
 so that each of the about 2,000 SRAM inputs in a lane needs at most one hold
 cell. Through placement it stays barred, because port buffering and repair
