@@ -341,9 +341,10 @@ An exclusion matches a whole line, so the slicer's also removes the three
 reachable points of that line, which the runs cover.
 
 The table gives the runs at the time the exclusions were set. With the
-shortened stall and sweep runs, the coverage runs read lines 99.887% and
-branches 100% at the top, and lines 99.858% (lines 110 and 111 of
-``lane_ingress.sv`` are not reached) and branches 100% in the lane.
+twelve runs of the present testbench, the coverage runs read lines 99.888%
+(1,786 of 1,788) and branches 100% at the top, and lines 99.858% (1,411 of
+1,413) and branches 100% in the lane. At both levels the two lines not
+reached are lines 110 and 111 of ``lane_ingress.sv``.
 
 Four-state check
 ----------------
@@ -433,10 +434,8 @@ Mutants
 -------
 
 The sign-off mutant check at the top catches 26 of 30 drawn mutants (the
-bar is 26) and 19 of 20 in the control draw. The lane's check catches 29 of
-30 and 18 of 20. Both figures were measured on the shortened ``stalls`` and
-``sweep`` runs, and the top's survivors are the same as before. Four
-survivors of the top's 30 are left:
+bar is 26) and 19 of 20 in the control draw (the bar is 14). Four survivors
+of the top's 30 are left:
 
 * The stripe's last-word compare held true (``ltm_stripe``) lets the
   stripe take the frame height before the copy ends. Every copy does end
@@ -489,6 +488,61 @@ below in the ``gains`` run, and the third is left.
   of the finisher, 282 of them inside lane 1's blur passes, gave the same
   value at every output port in every cycle on the mutant as on the RTL.
   It stays a survivor.
+
+The lane's check catches 29 of 30 and 17 of 20. The lane is one module, so
+each of its mutants is present in all four lanes at once. Each of the four
+survivors below was applied by hand to a copy of the RTL, and all twelve
+runs passed on that copy, from a start of zeros and from a random start. A
+probe copy of the testbench outside the project printed every output of the
+top and of each lane in every cycle, and from a start of zeros the mutant's
+trace was compared with the RTL's in all twelve runs. None of the four can
+be seen at the engine's ports.
+
+* The hold branch of ``lane_cfg`` taken in every cycle (survivor 12, in
+  the draw over all modules) makes ``st_hold`` follow the copy request and
+  ``frame_idle`` one cycle later. In the RTL a lane in hold stays there until
+  the request falls after the last word, so the two differ only when a
+  copy restarts: the request is low for one cycle and the mutant drops
+  ``st_hold`` for that cycle. ``start_hold`` stays high, because the request
+  is high again by then, so ``px_in_ready`` is unchanged. ``ltm_cfg_bcast``
+  reads the lanes' hold only at the end of its 24 division steps, which
+  begin four guard cycles after the register reset has ended, so the drop
+  is long over by then. This was argued from the RTL and measured with the
+  probe: the top's outputs were the same in every cycle, and the lanes'
+  ``st_hold`` differed in 84 cycles, one for each restart in the
+  ``config`` and ``sweep`` (``kind=reg``) runs.
+* The finisher's datapath clock enable held at 1 (``lane_finisher``,
+  survivor 93, in the control draw) clocks the dividers and the blur
+  windows in every cycle. These registers have no reset, and every value
+  that the finisher writes to a bank is loaded in the phase that uses it: a
+  division loads its sums at step 0 of each cell in NORMALIZE, and a blur
+  line takes all its taps from reads of that line, with the exchanged or
+  replicated value at each end. The extra loads are therefore never used.
+  The check could not prove this. It was argued from the RTL and measured
+  with the probe, which found no difference at any output of the top or of
+  a lane.
+* The east receiver's valid bit held at 1 (``lane_exchange``, survivor 107,
+  in the control draw) makes every cycle look like a received word. Between
+  words a lane's ``xchg_e_out_tag`` is 0, because it is reset to 0 and
+  loaded with 0 whenever neither the finisher nor the slicer sends, and
+  ``ltm_xchg`` carries valid and tag through the same register. Every
+  receiver decodes a tag that is not 0 (energy request 0x01, energy word
+  with bit 7 set, gain request ``0001000x``, gain word ``00100xxx``), so a
+  cycle without a word decodes as nothing. This was argued from the RTL and
+  measured with the probe, which found no difference at any output of the
+  top or of a lane.
+* The match of ``CURVE1[15]`` in ``lane_cfg`` held false (survivor 110, in
+  the control draw) leaves knot 15 of ``r1`` at its value from power-up.
+  That knot takes part only for a ``|mid|`` above 57,344. The mid band is a
+  fixed weighting of the level-0 pixels whose weights sum to zero, and at
+  no pixel do its positive weights sum to more than 55/64, so ``|mid|``
+  never exceeds 56,319 plus a few units of rounding. That value is reached by a 3 by 3
+  block of 65,535 on a field of 0 (or the reverse), centred on a pixel whose
+  row and column are both 2 modulo 4. Note that ``CURVE1[15]`` and
+  ``CURVE1[16]`` therefore change no output. This was argued from the
+  specification's formulas, with the weights taken from the reference
+  model's ``bands`` at every pixel of a 32 by 32 stripe, and the probe found
+  no difference at any output of the top or of a lane.
 
 Post-layout checks
 ------------------
