@@ -155,7 +155,12 @@ test or run that covers it. A row whose test has not yet landed says so.
        one flat hold miss (-6.9 ps at FF) is a scan link between two of
        the top's core-clock flops. With top-route-14 and lane-eco-5 flat
        hold is met in both modes (+9.7 ps at FF and at SS), with the
-       register clock 158.5 ps after the mean of the top's core flops at SS
+       register clock 158.5 ps after the mean of the top's core flops at SS.
+       The stations into the lanes are not clocked late as built: the top
+       clocks all its core flops before the lanes' mean. The lane's
+       minimum input delay is therefore -10 ps, from that placement, and
+       lane-eco-6 meets hold against it in its own sign-off (+4.3 ps at
+       FF); flat timing has not run on it
    * - S1
      - The AXI4-Lite inputs are launched by the master's core-clock flops
        at the core insertion delay but captured at the later register-clock

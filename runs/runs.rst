@@ -80,6 +80,12 @@ top-route-13           clock trim    n/a       n/a          n/a     0         0 
 top-route-13           sign-off      +28.4     0            +12.2   0         0       SIGNOFF PASS, release 1.1
 top-route-14           clock trim    n/a       n/a          n/a     0         0       5 cells, timed again
 top-route-14           sign-off      +28.4     0            +12.2   0         0       SIGNOFF PASS, release 1.2
+lane-eco-6             placement     -114.5    -3.37        n/a     n/a       n/a     70,791 cells synth
+lane-eco-6             clock tree    -1.5      not read     +10.0   n/a       n/a     SRAM root rounded down
+lane-eco-6             global route  -5.8      -0.01        +10.0   0         n/a     476 hold buffers
+lane-eco-6             ECO, routed   +15.2     not read     +1.7    0         0       624 cells changed
+lane-eco-6             ECO round     +5.1      not read     +3.6    0         0       107 cells changed
+lane-eco-6             sign-off      -11.1     -0.04        +4.3    0         n/a     5 ends miss setup
 =====================  ============  ========  ===========  ======  ========  ======  ==================
 
 Records:
@@ -93,6 +99,7 @@ Records:
 * Clock structure of both levels
 * RTL integration on the top-level testbench
 * Fresh-clone run of make signoff
+* Repair layout: lane-eco-6 and top-route-15
 
 The placement pictures are drawn by ``flow/picture.tcl`` and
 ``flow/picture.py`` from each run's placed database (macros red, cells blue,

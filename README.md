@@ -19,10 +19,24 @@ power straps orange, M2 and M3 signal wires blue and M4 to M7 signal wires
 cyan. The spine, the center channel and the foot strip, which hold the
 top's own logic, are brown. `runs/ltm_lane_layout.png` shows the lane alone.
 
+The tree holds repairs made after release 1.2, which are not yet signed
+off at both levels. The lane keeps a frame whose first pixel waits for
+output room inside that frame, so a later commit no longer reaches it and
+`FRAME_ACTIVE` reads 1 while it waits. `COMMIT_PENDING` reads 1 in the
+cycle in which a held commit is carried out. The SRAM macros' hold checks
+take the 10% derate of their setup checks, and the lane's minimum input
+delay is -10 ps, taken from the clock placement as built. Both levels are
+being laid out again with them, as lane-eco-6 and top-route-15 (record of
+the repair layout in `runs/`). The sign-off of lane-eco-6 misses setup at
+SS by 11.1 ps on five endpoints, with hold met at every corner (+4.3 ps at
+FF), so the lane needs one more routed-database ECO. The top has not been
+laid out on it. Until both levels are signed off, release 1.2 is the last
+layout signed off at both levels, and it holds none of these repairs.
+
 Release 1.2 is the commit tagged `v1.2`. Its sign-off runs ran at commit
-`a436618` (top) and `f5071bc` (lane); the commits since then change only
-documents, records, the generated tables and the Makefile's run name. Both
-levels are signed off: the whole sign-off runs with `--record` end SIGNOFF
+`a436618` (top) and `f5071bc` (lane), and the commits between those and
+the tag change only documents, records, the generated tables and the
+Makefile's run name. Both its levels are signed off: the whole sign-off runs with `--record` end SIGNOFF
 PASS for the lane, lane-eco-5, and for the top, top-route-14, which holds
 four copies of it, `levels` included, and `signoff run
 signoff/ltm_top.toml --release` on the same databases ends SIGNOFF PASS
@@ -40,6 +54,9 @@ top's clock tree stage and had no clock trim stage; its one miss was the
 register-clock divider 11.1 ps before the core clock's window at FF.
 
 ## Targets and measured results
+
+The table gives the figures of release 1.2. Those of the repair layout
+are in its record in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -122,8 +139,8 @@ CI (`.ci/run` in a fresh clone with an empty HOME) passed in 14.2 minutes
 in its last local run, at commit `b8e0d50`, with no layout run beside it.
 `make ci` runs the RTL checks of both levels (lock, design, bench, mutants
 and coverage) side by side and beside the flow stages. That run met the
-20-minute aim; an earlier one, beside the lane's ECO, took 29.1 minutes. The testbench's 11 runs take 33.9 s of user
-CPU together.
+20-minute aim; an earlier one, beside the lane's ECO, took 29.1 minutes. The testbench's 12 runs take 25.1 s of
+simulation at the top (the bench check's figure at `4b2ef03`).
 
 ## Status
 
@@ -136,9 +153,13 @@ placement of both levels within the gate, the lane's clock tree to the
 clock plan, the top's own clock trunk with padded core and register clocks,
 routing and GDS of both levels, the routed-database ECO rounds of both
 levels, gate-level simulation of both levels' netlists, the sign-off of
-both levels (SIGNOFF PASS, lane-eco-5 and top-route-14), the flat timing of
+both levels for release 1.2 (SIGNOFF PASS, lane-eco-5 and top-route-14), the flat timing of
 the assembly, the hand-off views, and the planned cell counts, which the
 specification sets at the synthesized sizes of both levels.
+
+Open: the repair layout. lane-eco-6 misses setup at SS by 11.1 ps on five
+endpoints in its sign-off, and top-route-15, its sign-off, the flat timing
+and the own checks have not run on the repairs.
 
 Open, with its figure in `signoff/pending`:
 
