@@ -164,6 +164,10 @@ and the own checks have not run on the repairs.
 Open, with its figure in `signoff/pending`:
 
 * The lane's outline and fill, kept as planned (row `lane_floorplan`).
+* The floorplan check's utilization: the scanned placement of lane-eco-6
+  fills 52.0% of the outline, 0.02 points under the planned 54% within 2
+  points, since synthesis of the repaired RTL gave 1,295 fewer cells. The
+  check prints it as open (row `check_floorplan:utilization`).
 
 Weaknesses found and not mended:
 
