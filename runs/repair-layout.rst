@@ -71,13 +71,16 @@ Sign-off of lane-eco-6
 
 The whole sign-off run (``signoff run signoff/ltm_lane.toml --record -j
 7``, on the database of commit ``4b2ef03``) misses setup at SS by 11.1 ps
-on five endpoints and passes every other group that had ended when the run
-was read:
+on five endpoints and passes every other group, drc, gate-level simulation
+(24 of 24) and mutants (4 of 4) included. It took 34 minutes and wrote its
+figures to runs/signoff.csv:
 
 ::
 
     FAIL  slack        35 of 36 items passed, 414 s
             fail setup/func/SS: -0.01112 ns (at least 0), u_finisher.phase[1]$_DFF_P_/QN to u_collapse.detail_sum[0]$_DFFE_PP_/D; 5 of 23408 endpoints miss, by 0.03862 ns in all
+    PASS  drc          3 of 3 items passed, 1764 s
+    SIGNOFF FAIL ltm_lane (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 =========  ===============  ===============
 mode       setup (ps)       hold (ps)

@@ -85,7 +85,7 @@ lane-eco-6             clock tree    -1.5      not read     +10.0   n/a       n/
 lane-eco-6             global route  -5.8      -0.01        +10.0   0         n/a     476 hold buffers
 lane-eco-6             ECO, routed   +15.2     not read     +1.7    0         0       624 cells changed
 lane-eco-6             ECO round     +5.1      not read     +3.6    0         0       107 cells changed
-lane-eco-6             sign-off      -11.1     -0.04        +4.3    0         n/a     5 ends miss setup
+lane-eco-6             sign-off      -11.1     -0.04        +4.3    0         0       5 ends miss setup
 =====================  ============  ========  ===========  ======  ========  ======  ==================
 
 Records:
