@@ -83,7 +83,8 @@ KEY_lane-grt := $(KEY_lane-cts)
 KEY_lane-route := $(call content_hash,,$(LANE_ROUTE_ITERATIONS) $(KEY_lane-cts))
 KEY_lane-eco := $(call content_hash,flow/eco.tcl flow/eco_common.tcl flow/clock_eco.tcl flow/useful_skew.tcl flow/lane/eco.mk,$(KEY_lane-route))
 KEY_lane-eco-round := $(call content_hash,flow/eco_round.tcl flow/eco_common.tcl flow/lane/eco_round.mk,$(KEY_lane-eco))
-KEY_lane-final := $(KEY_lane-eco-round)
+KEY_lane-setup-trim := $(call content_hash,flow/lane/setup_trim.tcl flow/lane/setup_trim.mk flow/lane/trim_hold.tcl flow/eco_common.tcl,$(KEY_lane-eco-round))
+KEY_lane-final := $(KEY_lane-setup-trim)
 KEY_lane-views := $(call content_hash,flow/abstract.tcl,$(KEY_lane-final))
 KEY_top-synth := $(call content_hash,$(TOP_RTL) $(TOP_SDC) flow/top/config.mk flow/top/sources.mk,$(SYNTH_DONT_USE) $(KEY_lane-abstract))
 KEY_top-floorplan := $(call content_hash,flow/top/floorplan.mk flow/top/pins.tcl flow/top/lanes.tcl flow/top/pdn.tcl,$(FLOW_DONT_USE) $(KEY_top-synth) $(KEY_lane-views))
@@ -98,7 +99,7 @@ KEY_top-clock-trim := $(call content_hash,flow/top/clock_trim.tcl flow/top/clock
 KEY_top-final := $(KEY_top-clock-trim)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-abstract top-synth top-floorplan top-place \
-        lane-scan lane-cts lane-grt lane-route lane-eco lane-eco-round lane-final lane-views \
+        lane-scan lane-cts lane-grt lane-route lane-eco lane-eco-round lane-setup-trim lane-final lane-views \
         top-scan top-cts top-grt top-route top-eco top-clock-trim top-final \
         lane-check top-check flow-keys FORCE
 lane-synth: $(FLOW_BUILD)/lane-synth.done
@@ -112,6 +113,7 @@ lane-grt: $(FLOW_BUILD)/lane-grt.done
 lane-route: $(FLOW_BUILD)/lane-route.done
 lane-eco: $(FLOW_BUILD)/lane-eco.done
 lane-eco-round: $(FLOW_BUILD)/lane-eco-round.done
+lane-setup-trim: $(FLOW_BUILD)/lane-setup-trim.done
 lane-final: $(FLOW_BUILD)/lane-final.done
 lane-views: $(FLOW_BUILD)/lane-views.done
 top-synth: $(FLOW_BUILD)/top-synth.done
@@ -128,7 +130,7 @@ top-final: $(FLOW_BUILD)/top-final.done
 
 # Show the stage keys
 flow-keys:
-	@$(foreach stage,lane-synth lane-floorplan lane-global-place lane-place lane-abstract lane-scan lane-cts lane-grt lane-route lane-eco lane-eco-round lane-final lane-views top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-eco-round top-clock-trim top-final,echo "$(stage) $(KEY_$(stage))";)
+	@$(foreach stage,lane-synth lane-floorplan lane-global-place lane-place lane-abstract lane-scan lane-cts lane-grt lane-route lane-eco lane-eco-round lane-setup-trim lane-final lane-views top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-eco-round top-clock-trim top-final,echo "$(stage) $(KEY_$(stage))";)
 
 # Rewrite a key only when it changed
 $(FLOW_BUILD)/%.key: FORCE
@@ -218,9 +220,21 @@ $(FLOW_BUILD)/lane-eco-round.done: $(FLOW_BUILD)/lane-eco-round.key $(FLOW_BUILD
 	@echo "flow: lane second ECO round on $(LANE_RESULTS)/5_2_route_eco1.odb"
 	$(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/lane/eco_round.mk WORK_HOME=$(FLOW_BUILD)/lane $(CTS_CELLS) run RUN_SCRIPT=$(LTM_ROOT)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_eco_round
 	$(ORFS_LANE_ROUTE) $(CTS_CELLS) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_eco2.odb
 	@cp $< $@
 
-$(FLOW_BUILD)/lane-final.done: $(FLOW_BUILD)/lane-final.key $(FLOW_BUILD)/lane-eco-round.done
+# The trim starts from the second round's copy, so that it can run again
+# alone. Hold through the swapped cells is read in a session of its own at
+# the fast corner.
+$(FLOW_BUILD)/lane-setup-trim.done: $(FLOW_BUILD)/lane-setup-trim.key $(FLOW_BUILD)/lane-eco-round.done
+	@echo "flow: lane setup trim on $(LANE_RESULTS)/5_route_eco2.odb"
+	$(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/lane/setup_trim.mk WORK_HOME=$(FLOW_BUILD)/lane $(CTS_CELLS) CORNERS=slow \
+	  run RUN_SCRIPT=$(LTM_ROOT)/flow/lane/setup_trim.tcl RUN_LOG_NAME_STEM=5_4_setup_trim
+	$(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/lane/setup_trim.mk WORK_HOME=$(FLOW_BUILD)/lane $(CTS_CELLS) CORNERS=fast \
+	  run RUN_SCRIPT=$(LTM_ROOT)/flow/lane/trim_hold.tcl RUN_LOG_NAME_STEM=5_4_trim_hold
+	@cp $< $@
+
+$(FLOW_BUILD)/lane-final.done: $(FLOW_BUILD)/lane-final.key $(FLOW_BUILD)/lane-setup-trim.done
 	@echo "flow: lane final report and GDS from $(LANE_RESULTS)/5_route.odb"
 	$(ORFS_LANE_ROUTE) $(CTS_CELLS) do-finish
 	$(ORFS_LANE_ROUTE) $(CTS_CELLS) do-gds
