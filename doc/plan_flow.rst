@@ -431,6 +431,8 @@ lane-grt            global route                                        ``4_cts.
 lane-route          detailed route, five iterations                     ``5_1_grt.odb``
 lane-eco            routed-database ECO                                 ``5_2_route_drt.odb``
 lane-eco-round      second ECO round on extracted wires, fill           ``5_2_route_eco1.odb``
+lane-setup-trim     worst-path cells swapped to SLVT on extracted       ``5_route_eco2.odb``
+                    wires, no wire changed
 lane-final          final report and GDS                                ``5_route.odb``
 lane-views          abstract and timing views of the routed lane        ``6_final.odb``
 top-synth           synthesis of ``ltm_top`` with the lane views        RTL, lane views
@@ -443,6 +445,8 @@ top-eco             routed-database ECO                                 ``5_2_ro
 top-eco-round       second ECO round on extracted wires, fill           ``5_2_route_eco1.odb``
 top-clock-trim      clock cells swapped between threshold voltages on   ``5_route_eco2.odb``
                     extracted wires, no wire changed
+top-clock-leaf      registers with a slow clock slew moved to a leaf    ``5_route_trim.odb``
+                    net, every signal net routed again, fill
 top-final           final report and GDS                                ``5_route.odb``
 lane-check          floorplan and scan target check of the placed lane  ``3_place.odb``
 top-check           the same for the placed top                         ``3_place.odb``
@@ -531,6 +535,26 @@ clock stays outside its bound. It writes the swaps
 into an untouched copy of the second round's database, because the
 extraction encodes every wire again and drops the router's patches. No
 wire changes.
+
+The top's last stage before the final report is a clock leaf repair
+(``flow/top/clock_leaf.tcl``). The tree builder can leave a register on an
+upper net of the tree beside the clock buffers, where the wire is long and
+the slew slow. The stage moves every register with more than 65 ps of
+clock slew at SS to the nearest leaf net within 30 um that has less than
+55 ps, with the lane ECO's leaf move (``flow/clock_eco.tcl``), and routes
+every signal net again. When nothing moves it passes on the trim's
+database untouched.
+
+In the lane a setup trim stage (``flow/lane/setup_trim.tcl``) follows the
+second round in the same way. The second round times its own new nets
+without wires, so the routed lane can read a few picoseconds worse at SS
+than the round did. The stage times the filled database at SS on its
+extracted wires, tries each LVT cell of the worst setup path in SLVT,
+keeps the swap that leaves the best worst slack, and repeats until the
+worst slack is 2 ps above 0, with at most 12 swaps. It stops the flow
+when no swap helps or the swaps run out. A second session at FF
+(``flow/lane/trim_hold.tcl``) reads the hold slack through every swapped
+cell and stops the flow below 5 ps.
 
 ``make lane-check`` holds the placed lane to the floorplan and scan targets:
 utilization on the lane outline, the keep-outs, the channel, corridor and
