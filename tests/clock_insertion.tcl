@@ -12,7 +12,22 @@ if {[catch {
   puts $table "partition\tclock\tpin\tmaster\tearly_ps\tlate_ps\tarrival_ps"
   set unclocked {}
   set sinks 0
-  foreach pin [all_registers -clock_pins] {
+
+  # Add the macros' other clock pins
+  # all_registers gives one register clock pin for each macro, so the
+  # register files' write clock would be left out.
+  set clock_pins [all_registers -clock_pins]
+  foreach cell [all_registers -cells] {
+    set ref [get_property $cell ref_name]
+    if {![string match fake* $ref]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      set lib_pin [get_lib_pins $ref/[get_property $pin lib_pin_name]]
+      if {[get_property $lib_pin is_clock] && ![get_property $lib_pin is_register_clock]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  foreach pin $clock_pins {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set name [get_full_name $pin]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
