@@ -909,3 +909,44 @@ top-route-12 every other own check had passed. top-route-14 differs from
 top-route-13 only in the trim stage's swaps: four of the divider's pad
 stages in LVT instead of six, once the stage timed the design again after
 each swap (divider at SS 555.1 ps, against 561.1 ps on top-route-13).
+
+On lane-trim-6 and top-route-15 (``make -k post-layout-checks``, ``make
+scan-shift`` and ``make xcheck`` on the sign-off databases of both runs
+with ``--record``, read while the top's run went on, after it had written
+them):
+
+==========================  ===================================  =======
+check                       lane-trim-6 and top-route-15         result
+==========================  ===================================  =======
+hold-buffer area, lane      8,973 buffers, 524.0 of 11,127.7     PASS
+                            um2, 4.71%
+hold-buffer area, top       3,377 buffers, 227.5 of 2,628.7      PASS
+                            um2, 8.65%
+SLVT share                  lane 2.29%, top 0.65%                PASS
+utilization, lane           54.69% of the outline                PASS
+channels                    lane 9, top 8 within their limits    PASS
+scan enable                 lane 10,808 SE pins, 4 ``scan_in``   PASS
+                            bits; top 3,226 and 4 lane pins, 18
+                            bits
+flat timing                 setup +2.4 ps at SS, hold +8.6 ps    PASS
+                            at FF, both modes
+clock insertion and skew    SS: core 544.1 to 644.6 ps, mean     FAIL
+                            596.3 ps, skew 100.5 ps; register
+                            clock 744.3 to 754.5 ps. FF: core
+                            339.6 to 399.3 ps, skew 59.7 ps
+scan shift                  18 chains (39.8 minutes)             PASS
+four-state check            no unknown control output            PASS
+==========================  ===================================  =======
+
+The clock insertion check now counts every clock pin of a macro. Before,
+it took the macros' clock pins from ``all_registers``, which gives one
+register clock pin for each macro, so the register files' write clocks
+were left out (80 macro sinks in place of 112). Without them this layout
+passed (545.1 to 644.6 ps, skew 99.5 ps). With them it fails on the write
+clocks of each lane's ``u_splat.g_bank[2]``, at 544.1 to 544.5 ps, before
+the window from 545 ps. The lane alone spans 100.1 ps from that pin to its
+latest gated registers (``u_pyramid.upper_word``), so no placement of the
+lane in the top meets both the window and the skew. The miss is listed in
+the pending list. The generated clock latency table walks the tree and
+counted the write clocks before, and it gives 554.0 ps as the earliest
+SRAM clock pin of lane-eco-5 within top-route-14.

@@ -1,5 +1,5 @@
-Repair layout: lane-eco-6 and top-route-15
-==========================================
+Repair layout: lane-eco-6, lane-trim-6 and top-route-15
+=======================================================
 
 Both levels were laid out again from synthesis, at commit ``863928b`` for
 the flow stages, with two RTL mends and two constraint changes:
@@ -103,18 +103,154 @@ slew of 99 ps, and the NAND2 behind it then takes 144 ps. The ECO round
 read +5.1 ps after its repair on the first round's wires, and sign-off's
 own extraction of the rerouted lane reads 16 ps less.
 
+lane-trim-6: setup trim
+-----------------------
+
+The setup miss is mended by a new routed-database stage,
+``lane-setup-trim`` (``flow/lane/setup_trim.tcl``, commit ``7482eb6``),
+between the ECO round and the final stage. It times the filled lane at SS
+on its extracted wires, tries each LVT cell of the worst setup path in
+SLVT, keeps the swap that leaves the best worst slack, and repeats until
+the worst slack is 2 ps above 0. The SLVT cells share the LVT cells'
+footprint and pins, so no wire changes. lane-trim-6 is lane-eco-6's
+database after that stage::
+
+    setup trim: worst setup slack -11.1 ps at slow as routed
+    setup trim: place7233 from BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL, worst setup slack 1.1 ps
+    setup trim: _080728_ from NOR2x1_ASAP7_75t_L to NOR2x1_ASAP7_75t_SL, worst setup slack 1.1 ps
+    setup trim: _089397_ from OA211x2_ASAP7_75t_L to OA211x2_ASAP7_75t_SL, worst setup slack 1.3 ps
+    setup trim: _093008_ from AO32x1_ASAP7_75t_L to AO32x1_ASAP7_75t_SL, worst setup slack 1.7 ps
+    setup trim: _089388_ from OA211x2_ASAP7_75t_L to OA211x2_ASAP7_75t_SL, worst setup slack 1.9 ps
+    setup trim: load_slew19572 from BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL, worst setup slack 2.4 ps
+
+The first swap alone clears the five endpoints. The second gains less than
+0.1 ps, since the next endpoints lie close together. The stage's second
+session, at FF, reads hold through the swapped cells at 20.1 ps and more,
+and the worst hold at 4.3 ps, as before. The trim took 11 minutes, and the
+final stage and the views 9 minutes more. The views' mean register clock
+arrival is unchanged (439.9 ps at SS, 266.9 ps at FF). With the hold
+margin raised to 30 ps by hand, the hold session stopped the flow on
+``_093008_`` (20.1 ps), as it should.
+
+``signoff run signoff/ltm_lane.toml --record -j 7`` on lane-trim-6, at
+commit ``7482eb6``, took 28 minutes and ended::
+
+    SIGNOFF PASS ltm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========  ===============  ===============
+mode       setup (ps)       hold (ps)
+=========  ===============  ===============
+func, SS   +2.4             +20.5
+func, TT   +124.3           +12.6
+func, FF   +174.6           +4.3
+shift, SS  +5,543.4         +23.4
+shift, TT  +5,641.3         +15.2
+shift, FF  +5,691.6         +8.6
+=========  ===============  ===============
+
+The worst setup path at SS is now ``u_finisher.row_blur1[38]`` into the
+write data of a ``u_slicer`` bank. Gate-level simulation passed 24 of 24
+runs, the mutants 29 of 30 and 17 of 20 in control, coverage 99.858% of
+lines and 100% of branches, and the port registers' skew 18.7 ps at SS
+(0 of 492 over 47.15 ps). Static IR drop is 0.4904% (VSS), power 155.7 mW
+at TT on the workload run, and the size check counts 65,725 logic cells.
+
+top-route-15
+------------
+
+The top was laid out from its floorplan on lane-trim-6's views, with the
+flow at commit ``7482eb6`` (8 threads, about 95 minutes to the final
+stage).
+
+=================================  ==============  ================
+stage                              setup (ps)      hold (ps)
+=================================  ==============  ================
+placement                          +16.3           n/a
+after the tree, repaired           -65.5           +10.0
+ECO at FF, before repair           +206.1          -152.4
+ECO at FF, after repair            +206.1          +20.0
+ECO round at SS, before repair     +44.0           +38.9
+ECO round at SS, after repair      +50.4           +38.9
+=================================  ==============  ================
+
+The ECO's hold figures at FF include its tighter checks (100 ps from
+reg_clk to core_clk, 14 ps at the lane clock pins). The tree stage put
+1,212 hold buffers in, global routing had no overflow and added 66, and
+detailed routing took 17 minutes and ended without markers. The ECO
+changed 2,117 cells and the ECO round 52. The clock trim stage read the
+lanes' register mean at 591.2 ps and the divider at 565.5 ps at SS, both
+inside their bounds, and swapped nothing. The flow's final report, with
+both corners loaded and ``scan_en`` free, reads setup -171.8 ps on
+``scan_en`` into ``u_lane1``, a path that sign-off holds by case analysis.
+
+The first sign-off run (``signoff run signoff/ltm_top.toml --record -j
+8``) failed ``clocks`` on one pin and was stopped in drc::
+
+    fail slew/func/TT: 91.726 ps (at most 60), g_spine[2].u_from_lane_foot.q[18]$_DFF_P_/CLK; 1 of 3226 pins over
+
+The tree builder had left that station register on a level-4 net of the
+tree, beside nine leaf buffers and 62 um from their BUFx12f driver. A new
+stage, ``top-clock-leaf`` (``flow/top/clock_leaf.tcl``, commit
+``b74fb0e``), follows the clock trim. It moves every register with more
+than 65 ps of clock slew at SS to a leaf net within 30 um with the lane
+ECO's leaf move, and routes every signal net again::
+
+    clock eco: moves g_spine\[2\].u_from_lane_foot.q\[18\]$_DFF_P_ at 570.4 ps with slew 94.3 ps from clknet_4_13_0_clock_pad_root to clknet_leaf_82_clock_pad_root (driver at 613.9 ps, 10.3 um away)
+    clock leaf: g_spine\[2\].u_from_lane_foot.q\[18\]$_DFF_P_/D setup 798.4 ps, hold 62.3 ps at slow without the new nets' wires
+
+The reroute took 17 minutes and ended without markers.
+
+Sign-off of top-route-15
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ltm_top.toml --record -j 8`` on top-route-15 after
+the clock leaf repair, at commit ``b74fb0e``, took 45 minutes beside the
+own checks and ended::
+
+    SIGNOFF PASS ltm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========  ===============  ===============
+mode       setup (ps)       hold (ps)
+=========  ===============  ===============
+func, SS   +52.9            +33.4
+func, TT   +155.0           +19.1
+func, FF   +204.4           +10.9
+shift, SS  +1,226.4         +33.4
+shift, TT  +1,420.4         +19.1
+shift, FF  +1,530.5         +10.9
+=========  ===============  ===============
+
+The worst clock slew at TT is 39.8 ps (0 of 3,226 pins over 60 ps), and
+the port registers lie within 18.4 ps of the mean at SS. ``levels``
+passes on lane-trim-6's report. Gate-level simulation passed 24 of 24
+runs, the mutants 26 of 30 and 19 of 20 in control, coverage 99.888% of
+lines and 100% of branches, drc 0 violations. Static IR drop is 1.2163%
+(VSS), power 632.3 mW, and the size check counts 13,814 logic cells.
+
+Own checks
+~~~~~~~~~~
+
+Every own check passes but the clock insertion (verification plan,
+section Post-layout checks): flat timing +2.4 ps of setup at SS and
++8.6 ps of hold at FF in both modes, hold buffers 4.71% of the lane's cell
+area and 8.65% of the top's, SLVT 2.29% and 0.65%, the scan shift of all
+18 chains and the four-state check. The clock insertion check missed the
+register files' write clocks until commit ``72d9168``. With them it
+fails::
+
+    clock_insertion: SS: core_clk skew 100.5 ps, not under 100.0 ps
+    clock_insertion: SS: core_clk has 4 sinks outside the window, such as u_lane1/u_splat.g_bank[2].u_bank.u_macro/wclk 544.1, ...
+
+The lane alone spans 100.1 ps at SS, from that write clock to the late
+gated registers of ``u_pyramid.upper_word``, so only a new lane layout can
+meet it: the clock tree stage's SRAM root delay, rounded down since
+``863928b``, puts the SRAM clock pins 41 ps before the lane's registers at
+SS where the plan asks 30. The miss stands in ``signoff/pending``.
+
 Not done
 ~~~~~~~~
 
-* The setup miss is not mended. In a scratch OpenROAD session on the
-  sign-off database with sign-off's SS extraction, which read the same
-  -11.12 ps, swapping ``place7233`` and ``load_slew19572`` to their SLVT
-  masters (same size and footprint, so no reroute) cleared the five
-  endpoints, and the worst setup path became ``u_slicer.u_interp.delta1[100]``
-  at +1.05 ps. Hold at FF was not read after the swap. The next step is a
-  scripted routed-database stage on lane-eco-6 that makes that change,
-  then the lane's final stage, views and sign-off again.
-* top-route-15 was started on lane-eco-6's views and stopped in placement,
-  because any lane ECO changes the views that the top is built on. The top,
-  its sign-off, the flat timing, the own checks, the scan shift and the
-  four-state check have not run on the repairs.
+* The clock insertion miss above is not mended.
+* top-route-15 was laid out with the flow at ``7482eb6``, before the clock
+  leaf stage existed. The stage then ran alone on its database. A build from
+  scratch runs the same stages in the same order.

@@ -86,6 +86,14 @@ lane-eco-6             global route  -5.8      -0.01        +10.0   0         n/
 lane-eco-6             ECO, routed   +15.2     not read     +1.7    0         0       624 cells changed
 lane-eco-6             ECO round     +5.1      not read     +3.6    0         0       107 cells changed
 lane-eco-6             sign-off      -11.1     -0.04        +4.3    0         0       5 ends miss setup
+lane-trim-6            setup trim    +2.4      not read     +4.3    0         0       6 cells to SLVT
+lane-trim-6            sign-off      +2.4      0            +4.3    0         0       SIGNOFF PASS
+top-route-15           placement     +16.3     not read     n/a     n/a       n/a     on lane-trim-6 views
+top-route-15           clock tree    -65.5     not read     +10.0   n/a       n/a     1,212 hold buffers
+top-route-15           routed, ECO   +50.4     not read     +38.9   0         0       ECO at FF, then SS
+top-route-15           sign-off      n/a       n/a          n/a     0         n/a     clock slew, stopped
+top-route-15           clock leaf    n/a       n/a          n/a     0         0       1 register moved
+top-route-15           sign-off      +52.9     0            +10.9   0         0       SIGNOFF PASS
 =====================  ============  ========  ===========  ======  ========  ======  ==================
 
 Records:
@@ -99,11 +107,11 @@ Records:
 * Clock structure of both levels
 * RTL integration on the top-level testbench
 * Fresh-clone run of make signoff
-* Repair layout: lane-eco-6 and top-route-15
+* Repair layout: lane-eco-6, lane-trim-6 and top-route-15
 
 The placement pictures are drawn by ``flow/picture.tcl`` and
 ``flow/picture.py`` from each run's placed database (macros red, cells blue,
 taps grey, signal pins green). The layout pictures of the routed levels,
-``ltm_lane_layout.png`` (lane-eco-5) and ``ltm_top_layout.png``
-(top-route-14), are drawn by ``make pictures`` from each level's final GDS
+``ltm_lane_layout.png`` (lane-trim-6) and ``ltm_top_layout.png``
+(top-route-15), are drawn by ``make pictures`` from each level's final GDS
 (``flow/layout_picture.py``).

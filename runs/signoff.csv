@@ -7,22 +7,22 @@ ltm_lane,excepted_endpoints,0
 ltm_lane,exceptions,4
 ltm_lane,hold_slack_ns,0.004346
 ltm_lane,period_ns,0.943
-ltm_lane,power_mw,155.738
-ltm_lane,setup_slack_ns,-0.01112
+ltm_lane,power_mw,155.739
+ltm_lane,setup_slack_ns,0.002386
 ltm_lane,synth_cells,70771
 ltm_lane,timed_endpoints,47036
 ltm_lane,wire_length_um,477226
 ltm_top,bench_gpixel_per_s,4.2418
-ltm_top,cell_area_um2,2609.69
+ltm_top,cell_area_um2,2628.67
 ltm_top,core_area_um2,167927
 ltm_top,die_area_um2,168725
 ltm_top,excepted_endpoints,83
 ltm_top,exceptions,12
-ltm_top,hold_slack_ns,0.012246
+ltm_top,hold_slack_ns,0.010923
 ltm_top,max_delays_ns,12.829
 ltm_top,period_ns,0.943
-ltm_top,power_mw,632.807
-ltm_top,setup_slack_ns,0.028392
-ltm_top,synth_cells,15991
-ltm_top,timed_endpoints,14200
-ltm_top,wire_length_um,161169
+ltm_top,power_mw,632.313
+ltm_top,setup_slack_ns,0.052932
+ltm_top,synth_cells,16041
+ltm_top,timed_endpoints,14204
+ltm_top,wire_length_um,160910
