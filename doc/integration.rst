@@ -11,16 +11,17 @@ of each level. The ports and registers are specified in the Adhafera-LTM
 interface, and the floorplan, clocks and constraints in the Adhafera-LTM
 specification.
 
-The block is signed off at release 1.2. The figures below come from the
-routed lane lane-eco-5 and from top-route-14, the top that holds four
-copies of it, whose whole sign-off runs both pass, and the flat timing of
-the assembly passes. The misses that remain are listed at the end of this
-guide. Both generated tables were written from these runs.
+The figures below are those of release 1.3. They come from the routed
+lane lane-trim-6 and from top-route-15, the top that holds four copies of
+it, whose whole sign-off runs both pass, and the flat timing of the
+assembly passes. The block is not signed off, because the clock insertion
+check misses its window at SS by less than a picosecond. That miss and the
+others that remain are listed at the end of this guide. Both generated tables were written from these runs.
 
 Outline and pins
 ----------------
 
-The block is 329.94 um wide and 511.38 um tall (top-route-14). It routes on M1
+The block is 329.94 um wide and 511.38 um tall (top-route-15). It routes on M1
 to M7 and leaves M8 and above to you. All 284 signal pins stand in one row on
 the south edge, 79.2 um long and centred on the spine, alternately on M5
 (0.024 by 0.192 um) and M7 (0.032 by 0.192 um), about 0.28 um apart. Each bus
@@ -53,8 +54,8 @@ The block's constraints give its ports these budgets, in ps. Each delay
 counts from the clock edge as it arrives at the register whose arrival is
 nearest that clock's mean over the top's own registers, that is from the
 edge at the ``clk`` port plus the block's insertion delay. At SS these means
-are 581.6 ps for the core clock and 746.1 ps for the register clock
-(top-route-14).
+are 594.5 ps for the core clock and 749.1 ps for the register clock
+(top-route-15).
 
 ==========================  ============  ==============  ===========================
 ports                       clock         input max, min  output max, min
@@ -84,7 +85,7 @@ Lane partition
 Each lane is a 158.544 by 237.6 um partition routed on M1 to M6. In master
 coordinates its 252 signal pins stand on M4 along its east edge, from 0.97 to
 50.5 um above its bottom edge, and its supply pins are M6 straps. The four
-copies are placed as below (top-route-14). The origin is the lower left corner
+copies are placed as below (top-route-15). The origin is the lower left corner
 of the placed outline. The lower pair is flipped, so the pin cluster of every
 lane faces the centre channel.
 
@@ -115,7 +116,7 @@ lane's insertion is given in the clock latency table.
 The second table lists every signal pin from the bottom edge up. The delay
 columns are the input or output delay that the lane's constraints set
 outside the pin, in ps. The last column names what meets the pin in
-``ltm_top``, traced through buffers and inverters in top-route-14's netlist.
+``ltm_top``, traced through buffers and inverters in top-route-15's netlist.
 ``n`` is the lane index, so ``g_spine[n]`` is ``g_spine[2]`` at ``u_lane2``.
 A name without ``n`` is one register that serves all four lanes. Synthesis
 merged the equal centre stations of ``px_in_valid``, ``px_in_sof`` and
@@ -132,7 +133,7 @@ abstract and the lane's timing view that ``signoff/ltm_top.toml`` names and
 the sign-off output folders of both levels. Run it again after the layout
 changes, and name the runs that made its inputs::
 
-    python3 tests/lane_ports.py --runs "lane-eco-5 and top-route-14"
+    python3 tests/lane_ports.py --runs "lane-trim-6 and top-route-15"
 
 It writes ``doc/generated/lane_ports.rst`` and keeps the sessions' logs in
 ``build/checks/lane_ports``. It runs four OpenSTA sessions of the lane (two
@@ -177,7 +178,7 @@ Note these points when you read the table:
 * The SRAM clock pins are the clock of each of the 20 macros in a lane and
   the write clock of each of its 8 two-port splat banks.
 * A port register ends the logic of a budgeted input or starts that of an
-  output, 491 in each lane, and is also counted in its tree class. Every port
+  output, 492 in each lane, and is also counted in its tree class. Every port
   register is on the ungated tree except seven of the first and last flops
   of the lane's scan chains, which the scan ports reach.
 * The earliest core-clock sink of the top at SS is the register-clock
@@ -186,12 +187,14 @@ Note these points when you read the table:
 
 The specification asks for an insertion delay of 595 ps for the core clock
 and 714 ps for the register clock at every flop and macro clock pin, with
-100 ps of skew per domain. In top-route-14 both clocks meet it at SS and FF.
-At SS the core clock's 45,402 sinks lie from 554.0 ps (the lanes' SRAM
-clock pins) to 634.2 ps (the lanes' late gated branches), mean 593.7 ps and
-skew 80.2 ps, and the register clock's from 734.4 to 744.0 ps. At FF the
-core clock's skew is 55.6 ps and every sink lies within 50 ps of the mean,
-the divider 22.8 ps inside. Note that the trunk's wires run beside signal
+100 ps of skew per domain. In top-route-15 the register clock meets it at
+SS and FF, and the core clock at FF. At SS the core clock misses it by less
+than a picosecond. Its 45,438 sinks lie from 544.1 ps (the write clocks of
+each lane's ``u_splat.g_bank[2]`` register file, before the window from
+545 ps) to 644.6 ps (the lanes' late gated branches), mean 596.3 ps and
+skew 100.5 ps, and the register clock's from 744.3 to 754.5 ps. At FF the
+core clock's skew is 59.7 ps and every sink lies within 50 ps of the mean.
+Note that the trunk's wires run beside signal
 nets on M7 and their coupling moved the lanes' arrival by up to 18 ps
 between two routes of the same placement, so a change of the trunk's
 surroundings needs the check again.
@@ -203,7 +206,7 @@ sinks by walking the lane's clock tree from its clock pin in a session of
 the lane alone, and then takes every arrival in one flat session for each
 corner, the way the flat timing check loads both levels::
 
-    python3 tests/clock_latency.py --runs "lane-eco-5 and top-route-14"
+    python3 tests/clock_latency.py --runs "lane-trim-6 and top-route-15"
 
 It writes ``doc/generated/clock_latency.rst``, keeps the sessions' logs and
 arrivals in ``build/checks/clock_latency``, and takes about 9 minutes on two
@@ -267,8 +270,8 @@ with the activity of the testbench workload run.
 ============  =====  ================  ================  ============  ==========================
 level         limit  ``VDD``           ``VSS``           run           fed at
 ============  =====  ================  ================  ============  ==========================
-``ltm_lane``  1.5%   0.486% (3.40 mV)  0.490% (3.43 mV)  lane-eco-5    its 44 M6 pin shapes a net
-``ltm_top``   1.5%   1.055% (7.38 mV)  1.217% (8.52 mV)  top-route-14  its 61 M7 pin shapes a net
+``ltm_lane``  1.5%   0.486% (3.40 mV)  0.490% (3.43 mV)  lane-trim-6   its 44 M6 pin shapes a net
+``ltm_top``   1.5%   1.054% (7.38 mV)  1.216% (8.51 mV)  top-route-15  its 61 M7 pin shapes a net
 ============  =====  ================  ================  ============  ==========================
 
 The top's worst points lie on its grid over ``u_lane2`` (``VDD``) and
@@ -313,8 +316,7 @@ is not timed at any speed.
 The chains are stitched by location after placement, in a serpentine from
 the south edge. ``make scan-shift`` shifts a pattern through all 18 chains in
 a simulation of the scan stage's netlists, and passed for the flows of
-lane-eco-5 and top-route-14 (in the fresh-clone ``make signoff`` at
-``d41bee5``). It has not been run on the routed netlists.
+lane-eco-6 and top-route-15 (39.8 minutes). It has not been run on the routed netlists.
 
 Views
 -----
@@ -399,20 +401,19 @@ two folders and at a folder of its own for the logs::
 
     make flat-timing SIGNOFF_TOP_OUT=build/signoff/ltm_top SIGNOFF_LANE_OUT=build/signoff/ltm_lane CHECKS_OUT=build/checks
 
-On top-route-14 with lane-eco-5 it passes in both modes at SS and FF. The
-worst setup is +0.9 ps at SS (the lane's own path into
-``u_slicer.u_interp.delta1[49]``), and the worst hold +9.7 ps at FF inside a
-lane. Note that in the flat session the top's port budgets count
+On top-route-15 with lane-trim-6 it passes in both modes at SS and FF. The
+worst setup is +2.4 ps at SS (the lane's own path into the write data of
+``u_slicer.g_bank[1]``), and the worst hold +8.6 ps at FF inside a lane. Note that in the flat session the top's port budgets count
 from the mean arrival over the registers of both levels, so the port paths
 differ from the top's own sign-off.
 
 Open items
 ----------
 
-This miss stands in the pending list of the sign-off configuration, with
-its figure. Both levels' sign-off runs pass (lane-eco-5 and top-route-14),
-``levels`` among the top's groups, and so do the flat timing of the
-assembly and every own check.
+These misses stand in the pending list of the sign-off configuration,
+with their figures. Both levels' sign-off runs pass (lane-trim-6 and
+top-route-15), ``levels`` among the top's groups, and so do the flat
+timing of the assembly and every own check but the clock insertion.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +422,17 @@ assembly and every own check.
    * - item
      - figure
      - run
+   * - clock insertion and skew
+     - At SS the write clocks of each lane's ``u_splat.g_bank[2]`` arrive
+       at 544.1 to 544.5 ps, before the window from 545 ps, and the core
+       clock's skew is 100.5 ps against under 100 ps. The lane alone spans
+       100.1 ps.
+     - lane-trim-6 in top-route-15
    * - lane outline
-     - The outline stays 158.544 by 237.6 um with the frozen RTL. The
-       scanned placement fills 52.3% of it and the routed lane 56.2%.
-     - lane-route-2
+     - The outline stays 158.544 by 237.6 um. The scanned placement fills
+       52.0% of it, under the planned 54% within 2 points, and the routed
+       lane 54.69%.
+     - lane-eco-6, lane-trim-6
 
 Note also that the top's clock trunk has no non-default rule and runs
 beside signal nets on M7, whose coupling moves the lanes' clock arrival by

@@ -297,16 +297,23 @@ input delay (min)                               -10      station lead at FF less
 output delay (min)                              0
 ==============================================  =======  =====================================
 
-The minimum delays follow the clock placement as built (see Clock plan). The
-top clocks every one of its core clock registers, the stations included,
-ahead of the lanes' mean arrival: at FF a station is clocked up to 33 ps
-before that mean, and its fastest clock-to-output is 28 ps, so its output
-can change 5 ps before the mean. The minimum input delay of -10 ps keeps
-another 5 ps for the layout to move, and the lane meets hold against it with
-hold buffers behind its pins. The minimum output delay of 0 holds because
-every station that captures from a lane is clocked before the lane's mean
-arrival. In shift mode every lane and top port takes 4,000 ps (40% of the
-10 ns period) on either side, with a minimum of 0.
+The minimum delays follow the clock placement as built (see Clock plan).
+The budget of -10 ps was taken from top-route-14, where a station was
+clocked at FF up to 33 ps before the lanes' mean, so that with its fastest
+clock-to-output of 28 ps its output could change 5 ps before the mean, and
+another 5 ps is kept for the layout to move. The lane meets hold against it
+with hold buffers behind its pins. In top-route-15 the stations that launch
+into a lane are clocked at FF from 355.0 ps, 22.5 ps before the lanes' mean
+of 377.5 ps, so their outputs change 5.5 ps after the mean at the earliest,
+15.5 ps inside the budget. The minimum output delay of 0 assumes that a
+station that captures from a lane is clocked no later than the lane's
+mean. In top-route-15 the ``from_lane`` stations are clocked at FF up to
+381.2 ps, 3.7 ps after it. The lane's outputs hold by 33.6 ps against that
+budget at FF, and the flat timing, which times these paths on the clocks as
+built, meets hold on them.
+
+In shift mode every lane and top port takes 4,000 ps (40% of the 10 ns
+period) on either side, with a minimum of 0.
 
 Clock plan
 ~~~~~~~~~~
@@ -321,20 +328,23 @@ at the fast corner.
 =================================  ===============  ===============================
 sinks                              window at SS     as built at SS
 =================================  ===============  ===============================
-core clock, all sinks              545 to 645       554.0 to 634.2, mean 593.6
-register clock, all sinks          664 to 764       734.4 to 744.0
-SRAM clock pins                    545 to 580       554.0 to 578.2
-lane registers                     545 to 645       570.6 to 634.2
-top core clock registers           545 to 645       555.1 to 593.8
+core clock, all sinks              545 to 645       544.1 to 644.6, mean 596.2
+register clock, all sinks          664 to 764       744.3 to 754.5
+SRAM clock pins                    545 to 580       544.1 to 570.3
+lane registers                     545 to 645       568.3 to 644.6
+top core clock registers           545 to 645       565.6 to 613.3
 =================================  ===============  ===============================
 
-The figures are those of lane-eco-5 and top-route-14, from the clock latency
+The figures are those of lane-trim-6 and top-route-15, from the clock latency
 table of the integration notes. The top's own registers, the stations that
 launch into a lane and those that capture from it alike, hang from the trunk
-with one padding, and sit in the early half of the window, before the lanes'
-mean of 594.2 ps. The lane's port budgets are set for that (Lane port
-budgets). On the mean, the SRAM clock pins lead the lane registers by 30 ps
-at SS and 22 ps at FF. No flow step clocks the flops that feed SRAM inputs later than the other
+with one padding and spread around the lanes' mean of 596.1 ps. The lane's
+port budgets are set for the stations' placement (Lane port budgets). On the
+mean, the SRAM clock pins lead the lane registers by 41 ps at SS and 28 ps
+at FF, against the plan's 30 and 25, because the clock tree stage rounds the
+SRAM root's delay stages down. The earliest write clocks of the register
+files lie 0.9 ps before the window, and the core clock misses its 100 ps of
+skew by 0.5 ps. No flow step clocks the flops that feed SRAM inputs later than the other
 registers, so hold repair meets the SRAM inputs with buffers. HB1xp67 is freed from
 the platform's list of barred cells for hold repair after the tree is built,
 so that each of the about 2,000 SRAM inputs in a lane needs at most one hold

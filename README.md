@@ -11,79 +11,75 @@ between lanes and the spine's register stations. The target is ASAP7 at
 1.06 GHz (943 ps at SS), with the lane ``ltm_lane`` hardened once and placed
 four times in ``ltm_top``.
 
-![Routed top (top-route-14)](runs/ltm_top_layout.png)
+![Routed top (top-route-15)](runs/ltm_top_layout.png)
 
-The picture is drawn from the final GDS of top-route-14, with the four
-lanes of lane-eco-5 merged and framed in white. SRAM macros are lavender,
+The picture is drawn from the final GDS of top-route-15, with the four
+lanes of lane-trim-6 merged and framed in white. SRAM macros are lavender,
 power straps orange, M2 and M3 signal wires blue and M4 to M7 signal wires
 cyan. The spine, the center channel and the foot strip, which hold the
 top's own logic, are brown. `runs/ltm_lane_layout.png` shows the lane alone.
 
-The tree holds repairs made after release 1.2, which are not yet signed
-off at both levels. The lane keeps a frame whose first pixel waits for
-output room inside that frame, so a later commit no longer reaches it and
-`FRAME_ACTIVE` reads 1 while it waits. `COMMIT_PENDING` reads 1 in the
-cycle in which a held commit is carried out. The SRAM macros' hold checks
-take the 10% derate of their setup checks, and the lane's minimum input
-delay is -10 ps, taken from the clock placement as built. Both levels are
-being laid out again with them, as lane-eco-6 and top-route-15 (record of
-the repair layout in `runs/`). The sign-off of lane-eco-6 misses setup at
-SS by 11.1 ps on five endpoints, with hold met at every corner (+4.3 ps at
-FF), so the lane needs one more routed-database ECO. The top has not been
-laid out on it. Until both levels are signed off, release 1.2 is the last
-layout signed off at both levels, and it holds none of these repairs.
+Release 1.3 is the commit tagged `v1.3`. Its layout is lane-trim-6 and
+top-route-15 (record of the repair layout in `runs/`), and its sign-off
+runs ran at commits `7482eb6` (lane) and `b74fb0e` (top). It holds the
+repairs made after release 1.2. The lane keeps a frame whose first pixel
+waits for output room inside that frame, so a later commit no longer
+reaches it and `FRAME_ACTIVE` reads 1 while it waits. `COMMIT_PENDING`
+reads 1 in the cycle in which a held commit is carried out. The SRAM
+macros' hold checks take the 10% derate of their setup checks, and the
+lane's minimum input delay is -10 ps, taken from the clock placement as
+built.
 
-Release 1.2 is the commit tagged `v1.2`. Its sign-off runs ran at commit
-`a436618` (top) and `f5071bc` (lane), and the commits between those and
-the tag change only documents, records, the generated tables and the
-Makefile's run name. Both its levels are signed off: the whole sign-off runs with `--record` end SIGNOFF
-PASS for the lane, lane-eco-5, and for the top, top-route-14, which holds
-four copies of it, `levels` included, and `signoff run
-signoff/ltm_top.toml --release` on the same databases ends SIGNOFF PASS
-with the release bars (30 passed). The flat timing of the assembly passes
-at SS and FF in both modes, and so does every own check, clock insertion
-and skew included. One item stays open in `signoff/pending`: the lane
-outline kept as planned. `make signoff` from a fresh clone ends signed
-off (see Status).
+The design is not signed off. The whole sign-off runs with `--record` end
+SIGNOFF PASS for the lane (28 passed) and for the top (29 passed, `levels`
+included), and the flat timing of the assembly passes at SS and FF in
+both modes, as does every own check except one. The clock insertion check
+fails at SS: the write clock pins of one register file in each lane arrive
+at 544.1 to 544.5 ps, 0.5 to 0.9 ps before the core clock's window, and
+the core clock's skew is 100.5 ps against under 100 ps. The lane alone
+spans 100.1 ps, so only a new lane layout can meet it. The miss stands in
+`signoff/pending` with its figures, beside the two open floorplan items
+(see Status). Before this release the check left the register files'
+write clocks out. `make signoff` has not been run from a fresh clone on
+this release.
 
-Release 1.1 (tag `v1.1`, top-route-13) differs in the clock trim stage
-alone: its readings after a swap were stale, so it put six of the
-divider's pad stages in LVT where four reach its bound. It passed every
-check too. Release 1.0 (tag `v1.0`, top-route-12) differs also in the
-top's clock tree stage and had no clock trim stage; its one miss was the
-register-clock divider 11.1 ps before the core clock's window at FF.
+Release 1.2 (tag `v1.2`, lane-eco-5 and top-route-14) was signed off at
+both levels and passed every own check, and holds none of the repairs.
+Release 1.1 (tag `v1.1`, top-route-13) differs from it in the clock trim
+stage alone, and release 1.0 (tag `v1.0`, top-route-12) also in the top's
+clock tree stage; its one miss was the register-clock divider 11.1 ps
+before the core clock's window at FF.
 
 ## Targets and measured results
 
-The table gives the figures of release 1.2. Those of the repair layout
-are in its record in `runs/`.
+The table gives the figures of release 1.3.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 4.2 Gpixel/s | 4.2418 Gpixel/s | sign-off of lane-eco-5 and top-route-14, bench `test=workload` |
-| output against the model | bit-exact | 11 of 11 bench runs equal, both levels | sign-off of lane-eco-5 and top-route-14 |
-| coverage | 90% of lines and branches | top 99.887% / 100%, lane 99.858% / 100% | sign-off of lane-eco-5 and top-route-14 |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, 18 of 20; top 26 of 30, 19 of 20 | sign-off of lane-eco-5 and top-route-14 |
-| no unknown control output after reset | none | 0 cycles in 3,453 | `make xcheck` at `d41bee5` (fresh-clone `make signoff`) |
-| placement gate | WNS no worse than -47 ps | lane -18.5 ps, top +129.7 ps | lane-route-2, top-route-4 |
-| setup at SS, routed | slack not negative | lane +0.9 ps; top +28.4 ps | sign-off of lane-eco-5 and top-route-14 |
-| hold, routed | slack not negative | lane +9.7 ps at FF, both modes; top +12.2 ps (FF, both modes) | sign-off of lane-eco-5 and top-route-14 |
-| flat timing of the assembly | slack not negative | setup +0.9 ps at SS, hold +9.7 ps at FF, both modes | own check, top-route-14 with lane-eco-5 |
-| gate-level simulation | every run on both netlists | lane 22 of 22; top 22 of 22 | sign-off of lane-eco-5 and top-route-14 |
-| routing and LVS | no marker, no short | both levels clean, LVS passes; drc passes at both levels | sign-off of lane-eco-5 and top-route-14 |
-| cells, lane | 26,000 estimated, 72,000 planned | 72,086 after synthesis, 66,953 logic cells in sign-off's size check (at most 78,000) | sign-off of lane-eco-5 |
-| cells, top's own logic | 10,000 estimated, 16,000 planned | 15,991 after synthesis, 13,760 logic cells in sign-off's size check (at most 30,000) | sign-off of top-route-14 |
+| throughput | at least 4.2 Gpixel/s | 4.2418 Gpixel/s | sign-off of lane-trim-6 and top-route-15, bench `test=workload` |
+| output against the model | bit-exact | 12 of 12 bench runs equal, both levels | sign-off of lane-trim-6 and top-route-15 |
+| coverage | 90% of lines and branches | top 99.888% / 100%, lane 99.858% / 100% | sign-off of lane-trim-6 and top-route-15 |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, 17 of 20; top 26 of 30, 19 of 20 | sign-off of lane-trim-6 and top-route-15 |
+| no unknown control output after reset | none | 0 cycles in 3,453 | `make xcheck` at `72d9168` |
+| slack before routing | within 5% of the period (-47 ps) | lane -1.5 ps after the clock tree, -5.8 ps at global route (-114.5 ps at placement with ideal clocks); top +16.3 ps at placement | lane-eco-6, top-route-15 |
+| setup at SS, routed | slack not negative | lane +2.4 ps; top +52.9 ps | sign-off of lane-trim-6 and top-route-15 |
+| hold, routed | slack not negative | lane +4.3 ps at FF, both modes; top +10.9 ps (FF, both modes) | sign-off of lane-trim-6 and top-route-15 |
+| flat timing of the assembly | slack not negative | setup +2.4 ps at SS, hold +8.6 ps at FF, both modes | own check, top-route-15 with lane-trim-6 |
+| gate-level simulation | every run on both netlists | lane 24 of 24; top 24 of 24 | sign-off of lane-trim-6 and top-route-15 |
+| routing and LVS | no marker, no short | both levels clean, LVS passes; drc passes at both levels | sign-off of lane-trim-6 and top-route-15 |
+| cells, lane | 26,000 estimated, 72,000 planned | 70,771 after synthesis, 65,725 logic cells in sign-off's size check (at most 78,000) | sign-off of lane-trim-6 |
+| cells, top's own logic | 10,000 estimated, 16,000 planned | 16,041 after synthesis, 13,814 logic cells in sign-off's size check (at most 30,000) | sign-off of top-route-15 |
 | SRAM macros | 80 | 80 (20 a lane) | lane-route-2 |
-| lane utilization | 54% | 55.09% of the outline routed (own check passes) | lane-eco-5 |
+| lane utilization | 54% | 54.69% of the outline routed (own check passes); 52.0% at placement (floorplan check, open) | lane-trim-6, lane-eco-6 |
 | lane outline | 1.5 times as tall as wide | 158.544 x 237.6 um | floorplan check |
-| plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check, lane-eco-5 and top-route-14 |
-| scan chains | 4 a lane, 2 in the top | lane 4 chains of 10,807 flops in all, top 2 of 3,225; all 18 shift | scan stage, `make scan-shift` on lane-eco-5 and top-route-14 (fresh-clone `make signoff` at `d41bee5`) |
-| insertion delay, skew | 595 / 714 ps, 100 ps | SS: core clock 554.0 to 634.2 ps, mean 593.7 ps, skew 80.2 ps; register clock 734.4 to 744.0 ps, skew 9.6 ps. FF: core skew 55.6 ps, every sink within 50 ps of the mean | own check, top-route-14 with lane-eco-5 |
-| port register skew | 5% of the period | lane 29.3 ps against 47 ps (0 of 491 over); top 12.3 ps | sign-off of lane-eco-5 and top-route-14 |
-| hold buffers | under 10% of cell area | lane 5.11%, top 8.26% | own check, lane-eco-5 and top-route-14 |
-| SLVT share | at most 25% | lane 1.16%, top 0.50% | own check, lane-eco-5 and top-route-14 |
-| static IR drop | 1.5% a level | top 1.2173% (VSS), lane 0.4904% (VSS) | sign-off of top-route-14 and lane-eco-5 |
-| power | none | lane 155.9 mW, top 632.8 mW | sign-off of lane-eco-5 and top-route-14 |
+| plain channels | at most 12 um | lane and top within limits; foot strip 23.78 um holds logic | own check, lane-trim-6 and top-route-15 |
+| scan chains | 4 a lane, 2 in the top | lane 4 chains of 10,808 flops in all, top 2 of 3,226; all 18 shift | scan stage, `make scan-shift` on lane-eco-6 and top-route-15 |
+| insertion delay, skew | 595 / 714 ps, 100 ps | **missed**: SS core clock 544.1 to 644.6 ps, mean 596.3 ps, skew 100.5 ps; register clock 744.3 to 754.5 ps, skew 10.2 ps. FF: core skew 59.7 ps, every sink within 50 ps of the mean | own check, top-route-15 with lane-trim-6 |
+| port register skew | 5% of the period | lane 18.7 ps against 47 ps (0 of 492 over); top 18.4 ps | sign-off of lane-trim-6 and top-route-15 |
+| hold buffers | under 10% of cell area | lane 4.71%, top 8.65% | own check, lane-trim-6 and top-route-15 |
+| SLVT share | at most 25% | lane 2.29%, top 0.65% | own check, lane-trim-6 and top-route-15 |
+| static IR drop | 1.5% a level | top 1.2163% (VSS), lane 0.4904% (VSS) | sign-off of top-route-15 and lane-trim-6 |
+| power | none | lane 155.7 mW, top 632.3 mW | sign-off of lane-trim-6 and top-route-15 |
 
 ## Layout
 
@@ -126,7 +122,7 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 | `make lane-eco` | the lane through scan, clock tree, routing and the first routed-database ECO round |
 | `make lane-eco-round` | the lane's second ECO round, on the first round's extracted wires, and fill |
 | `make lane-views` | the lane through the setup trim (worst-path cells swapped to SLVT on the routed database), GDS and its three timing views |
-| `make top-final` | the top through scan, clock tree, routing, both routed-database ECO rounds and GDS |
+| `make top-final` | the top through scan, clock tree, routing, both routed-database ECO rounds, the clock trim, the clock leaf repair and GDS |
 | `make xcheck` | the four-state reset check |
 | `make scan-shift` | the scan shift simulation of both levels |
 | `make pictures` | the layout pictures in `runs/` from each level's final GDS (about 1.5 minutes) |
@@ -136,33 +132,37 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 | `make post-layout-checks` | flat timing, clock insertion and skew, hold-buffer area, SLVT share, utilization and channels, on what sign-off wrote for each level |
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed in 14.2 minutes
-in its last local run, at commit `b8e0d50`, with no layout run beside it.
-`make ci` runs the RTL checks of both levels (lock, design, bench, mutants
-and coverage) side by side and beside the flow stages. That run met the
-20-minute aim; an earlier one, beside the lane's ECO, took 29.1 minutes. The testbench's 12 runs take 25.1 s of
-simulation at the top (the bench check's figure at `4b2ef03`).
+at commit `b8e0d50` with no layout run beside it, and in 24.3 minutes at
+`7482eb6` beside a top layout run. `make ci` runs the RTL checks of both
+levels (lock, design, bench, mutants and coverage) side by side and beside
+the flow stages. The testbench's 12 runs take 26.6 s of
+simulation at the top (the bench figure of top-route-15's sign-off).
 
 ## Status
 
 Closed: the specification and interface, the review table, the reference
-model, the full RTL at 8 bins (frozen), the testbench with coverage above
-90% at both levels and the mutant bars at both levels, the four-state check,
-the scan stage and its shift simulation, constraints for both modes with
-the specification's proof for the one functional-mode scan exception,
-placement of both levels within the gate, the lane's clock tree to the
-clock plan, the top's own clock trunk with padded core and register clocks,
-routing and GDS of both levels, the routed-database ECO rounds of both
-levels, gate-level simulation of both levels' netlists, the sign-off of
-both levels for release 1.2 (SIGNOFF PASS, lane-eco-5 and top-route-14), the flat timing of
-the assembly, the hand-off views, and the planned cell counts, which the
-specification sets at the synthesized sizes of both levels.
-
-Open: the repair layout. lane-eco-6 misses setup at SS by 11.1 ps on five
-endpoints in its sign-off, and top-route-15, its sign-off, the flat timing
-and the own checks have not run on the repairs.
+model, the full RTL at 8 bins (frozen, with the two repairs of release
+1.3), the testbench with coverage above 90% at both levels and the mutant
+bars at both levels, the four-state check, the scan stage and its shift
+simulation, constraints for both modes with the specification's proof for
+the one functional-mode scan exception, the lane's clock tree to the clock
+plan, the top's own clock trunk with padded core and register clocks,
+routing and GDS of both levels, the routed-database ECO rounds, the lane's
+setup trim and the top's clock trim and clock leaf repair, gate-level
+simulation of both levels' netlists, the sign-off of both levels for
+release 1.3 (SIGNOFF PASS, lane-trim-6 and top-route-15), the flat timing
+of the assembly, the hand-off views, and the planned cell counts, which
+the specification sets at the synthesized sizes of both levels.
 
 Open, with its figure in `signoff/pending`:
 
+* The clock insertion and skew at SS (row `clock_insertion`): the write
+  clock pins of each lane's `u_splat.g_bank[2]` register file arrive at
+  544.1 to 544.5 ps, before the window from 545 ps, and the core clock's
+  skew is 100.5 ps. The lane alone spans 100.1 ps, from that pin to the
+  late gated registers of `u_pyramid.upper_word`, since its SRAM clock
+  pins lead its registers by 41 ps at SS where the clock plan asks 30.
+  `make post-layout-checks`, and so `make signoff`, fail on it.
 * The lane's outline and fill, kept as planned (row `lane_floorplan`).
 * The floorplan check's utilization: the scanned placement of lane-eco-6
   fills 52.0% of the outline, 0.02 points under the planned 54% within 2
@@ -185,16 +185,14 @@ Weaknesses found and not mended:
 * In the clock trim stage's session, OpenSTA's `report_arrival` read about
   half of a threshold-voltage swap's change until the timing was updated
   in full (553.1 against 561.1 ps after six swaps on top-route-13). The
-  stage now updates the timing after each swap and stops when its readings
-  differ from a full update; why `report_arrival` reads a partial update
-  was not read inside OpenSTA.
+  stages that swap cells now update the timing after each swap; why
+  `report_arrival` reads a partial update was not read inside OpenSTA.
+* top-route-15 ran its stages up to the final report with the flow at
+  `7482eb6`, and its clock leaf stage alone afterwards, at `b74fb0e`. A
+  build from scratch runs the same stages in the same order, but it has
+  not been run.
 
-Fresh clone: `make signoff` from a fresh clone, with an empty `build/`, ended
-`signoff: signed off` at commit `d41bee5`: both sign-off runs SIGNOFF PASS,
-every own check, the scan shift simulation of all 18 chains and the
-four-state check pass. It ran in four invocations that each took up the
-finished stages; run undisturbed its stages take about 6.3 hours at 8
-threads here (lane 3.8 hours, top 65 minutes, sign-off steps 83 minutes).
-Every stage wrote the same log as the build that made lane-eco-5 and
-top-route-14, and the top's final database is the same byte for byte
-(record of the fresh-clone run in `runs/`).
+Fresh clone: `make signoff` from a fresh clone last ran at commit `d41bee5` (release 1.2's flow without the
+repairs), where it ended `signoff: signed off` in about 6.3 hours at 8
+threads (record of the fresh-clone run in `runs/`). It has not been run on
+release 1.3.
