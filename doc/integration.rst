@@ -345,15 +345,15 @@ hand-off file gives it as a plain delay. An input delay holds the budget plus
 that register's clock arrival at the corner. An output delay holds the
 budget less the clock delay that the timer takes for the check at the
 capturing end, which for ``reg_clk`` differs from the arrival (at SS on
-top-route-14 setup takes 714.5 ps against an early arrival of 691.0 ps, and
-hold 765.8 ps against a late arrival of 789.3 ps). A path delay that ends at such a port is repeated for
+top-route-15 setup takes 722.3 ps against an early arrival of 700.0 ps, and
+hold 775.8 ps against a late arrival of 798.1 ps). A path delay that ends at such a port is repeated for
 each port with the same amount taken off. Each file therefore holds one mode
 at one corner, and its header lists the arrivals and delays that it used.
 
 ``make handoff-check`` reads each stand-alone file alone in OpenSTA with the
 level's final netlist, its SPEF and its Liberty, and compares the worst
 setup and hold slack inside the level and at its ports with sign-off's. On
-the views of lane-eco-5 and top-route-14 all 72 slacks of the 12 sessions
+the views of lane-trim-6 and top-route-15 all 72 slacks of the 12 sessions
 lie within 0.05 ps of sign-off's (the limit is 1 ps).
 
 Use the top's LEF and GDS to place the block and to check your layout. The
