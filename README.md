@@ -21,7 +21,10 @@ top's own logic, are brown. `runs/ltm_lane_layout.png` shows the lane alone.
 
 Release 1.3 is the commit tagged `v1.3`. Its layout is lane-trim-6 and
 top-route-15 (record of the repair layout in `runs/`), and its sign-off
-runs ran at commits `7482eb6` (lane) and `b74fb0e` (top). It holds the
+runs ran at commits `7482eb6` (lane) and `b74fb0e` (top). The commits
+between those and the tag change only documents, records, the generated
+tables, the pending list, the Makefile's run names and the clock insertion
+check, which now counts the register files' write clocks. It holds the
 repairs made after release 1.2. The lane keeps a frame whose first pixel
 waits for output room inside that frame, so a later commit no longer
 reaches it and `FRAME_ACTIVE` reads 1 while it waits. `COMMIT_PENDING`
