@@ -250,7 +250,15 @@ SS where the plan asks 30. The miss stands in ``signoff/pending``.
 Not done
 ~~~~~~~~
 
-* The clock insertion miss above is not mended.
+* The clock insertion miss above is not mended. In a scratch OpenSTA
+  session at SS on lane-trim-6's sign-off database, the read and write
+  clocks of ``u_splat.g_bank[2]`` share one LVT BUFx4
+  (``clock_plan_sram_driver10670``), and the write data of that bank holds
+  by 65 ps or more at SS. Hold at FF was not read. A slower flavour of
+  that buffer is one way to move the write clock into the window, but the
+  lane would still span about 99 ps, so the top could not move by more than
+  a few tenths of a picosecond. The next lane layout should bring the SRAM
+  tree back to the plan's lead instead.
 * top-route-15 was laid out with the flow at ``7482eb6``, before the clock
   leaf stage existed. The stage then ran alone on its database. A build from
   scratch runs the same stages in the same order.
