@@ -227,6 +227,9 @@ runs, the mutants 26 of 30 and 19 of 20 in control, coverage 99.888% of
 lines and 100% of branches, drc 0 violations. Static IR drop is 1.2163%
 (VSS), power 632.3 mW, and the size check counts 13,814 logic cells.
 
+``signoff run signoff/ltm_top.toml --release -j 7`` on the same databases
+ended ``SIGNOFF PASS ltm_top: 30 passed``.
+
 Own checks
 ~~~~~~~~~~
 

@@ -35,7 +35,9 @@ built.
 
 The design is not signed off. The whole sign-off runs with `--record` end
 SIGNOFF PASS for the lane (28 passed) and for the top (29 passed, `levels`
-included), and the flat timing of the assembly passes at SS and FF in
+included), `signoff run signoff/ltm_top.toml --release` on the same
+databases ends SIGNOFF PASS with the release bars (30 passed), and the
+flat timing of the assembly passes at SS and FF in
 both modes, as does every own check except one. The clock insertion check
 fails at SS: the write clock pins of one register file in each lane arrive
 at 544.1 to 544.5 ps, 0.5 to 0.9 ps before the core clock's window, and
