@@ -139,7 +139,7 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed in 14.2 minutes
 at commit `b8e0d50` with no layout run beside it, in 24.3 minutes at
 `7482eb6` beside a top layout run, and in 19.5 minutes at `cf81c09` (the
-release 1.3 tag) with a hand-off check beside it. `make ci` runs the RTL checks of both
+release 1.3 tag) with no other run beside it. `make ci` runs the RTL checks of both
 levels (lock, design, bench, mutants and coverage) side by side and beside
 the flow stages. The testbench's 12 runs take 26.6 s of
 simulation at the top (the bench figure of top-route-15's sign-off).
