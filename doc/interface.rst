@@ -150,9 +150,13 @@ clears when the copy has ended. A frame starts at the edge at which
 ``s_axis`` takes its first beat. It uses the new set if the commit's write
 response became valid at an earlier edge, and the set before it otherwise.
 
-* A commit while COMMIT_PENDING is set, or while the copy that follows a
-  core reset runs, is held: its write response comes after that copy has
-  ended, and it then commits the working set as it stands at that time.
+* A commit while COMMIT_PENDING is set is held: its write response comes
+  after the pending copy has ended, and it then commits the working set as
+  it stands at that time. A commit that completes its address and data
+  handshakes from the 6th rising edge of ``clk`` after ``rst_n`` rises until
+  the copy that follows that reset has ended is held in the same way. One
+  that completes them earlier, also while ``rst_n`` is low, is answered at
+  once, and that copy carries it.
 * A commit with WIDTH outside 32 .. 1,024 or not a multiple of 8, or HEIGHT
   outside 16 .. 2,560 or not a multiple of 16, commits nothing, sets
   COMMIT_ERROR and responds SLVERR.
