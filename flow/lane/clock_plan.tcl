@@ -228,18 +228,29 @@ namespace eval clock_plan {
   # The new nets are marked as clock nets only after every insertion, since
   # a change made through the database leaves the parasitics stale, and the
   # next insertion then stops (EST-0104).
+  # Returns the names of the new stages.
   proc delay {inst_name pin_name stages cell} {
     variable count
     variable new_nets
     set inst [[ord::get_db_block] findInst $inst_name]
     set spot [centre [$inst getBBox]]
+    set names {}
     for {set stage 0} {$stage < $stages} {incr stage} {
       incr count
       set term [$inst findITerm $pin_name]
       insert_buffer -buffer_cell $cell -net [[$term getNet] getName] -load_pins [list [sta::find_pin $inst_name/$pin_name]] \
         -location $spot -buffer_name clock_plan_delay_$count -net_name clock_plan_delay_net_$count
       lappend new_nets [[$term getNet] getName]
+      lappend names [[[[$term getNet] getFirstOutput] getInst] getName]
     }
+    return $names
+  }
+
+  # Give a stage another cell of the same footprint and time the tree again
+  proc swap {name cell} {
+    replace_cell [get_cells $name] $cell
+    sta::delays_invalid
+    retime
   }
 
   # Mark the new nets as clock nets and time the tree again
@@ -437,17 +448,39 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$delayed == 0} break
   clock_plan::retime
 }
-# Stop short of the target rather than pass it, because a stage too many
-# takes most of the SRAM inputs' lead away.
+# Set the SRAM clock root's delay to the target
+# Whole delay stages alone leave the SRAM clock pins up to a stage, about
+# 24 ps at SS, short of the target or past it: short of it, the earliest
+# pins fell out of the core clock's window, and past it, the latest out of
+# their own. The root takes whole stages up to the first that reaches the
+# target, and then its stages, one at a time, take the SLVT twin of the
+# delay buffer, a few ps faster, while that brings the pins nearer the
+# target.
 set sram_target [expr {$target - $::env(LTM_SRAM_LEAD)}]
+set root_stages {}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set now [lindex [clock_plan::spread $sram_pins slow] 2]
-  set stages [expr {int(floor(($sram_target - $now) / $step))}]
+  set stages [expr {int(ceil(($sram_target - $now) / $step))}]
   puts [format "clock plan: SRAM clock pins at %.1f ps on average at SS, target %.1f ps" $now $sram_target]
   if {$stages <= 0} break
-  clock_plan::delay [$sram_root getName] A $stages $delay_cell
+  lappend root_stages {*}[clock_plan::delay [$sram_root getName] A $stages $delay_cell]
   clock_plan::retime
 }
+set now [lindex [clock_plan::spread $sram_pins slow] 2]
+set faster 0
+foreach stage $root_stages {
+  if {$now <= $sram_target} break
+  clock_plan::swap $stage $::env(LTM_SRAM_TRIM_BUFFER)
+  set after [lindex [clock_plan::spread $sram_pins slow] 2]
+  if {abs($after - $sram_target) >= abs($now - $sram_target)} {
+    clock_plan::swap $stage $delay_cell
+    break
+  }
+  set now $after
+  incr faster
+}
+puts [format "clock plan: SRAM clock root delayed by %d stages, %d of them in %s; SRAM clock pins at %.1f ps on average at SS, target %.1f ps" \
+  [llength $root_stages] $faster $::env(LTM_SRAM_TRIM_BUFFER) $now $sram_target]
 
 # Report every sink class against its window
 # The registers must lie within the window of their own mean at each

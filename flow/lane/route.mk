@@ -21,8 +21,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # since a few small gated branches stay up to 50 ps late where the tree's
 # buffers above them also drive early branches. The SRAM clock pins sit on
 # a tree of their own, 30 ps ahead of the registers' mean at SS and 25 ps at
-# FF (where the SRAM tree's longer wires weigh more), within 25 ps, since
-# its root's delay comes in stages of 24 ps.
+# FF (where the SRAM tree's longer wires weigh more), within 25 ps. Their
+# root's delay comes in BUFx4 stages of 24 ps at SS, and stages are then
+# swapped one at a time for the SLVT twin, about 5 ps faster at SS, to
+# bring the pins onto the lead at SS.
 export LTM_CLOCK_TARGET_QUANTILE = 0.95
 export LTM_CLOCK_REGISTER_WINDOW = 45
 export LTM_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
@@ -32,6 +34,7 @@ export LTM_CLOCK_RELOCATE = 25
 export LTM_SRAM_LEAD = 30
 export LTM_SRAM_LEAD_FAST = 25
 export LTM_SRAM_WINDOW = 25
+export LTM_SRAM_TRIM_BUFFER = BUFx4_ASAP7_75t_SL
 export LTM_SRAM_COLUMN_WIDTH = 30
 export LTM_SRAM_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export LTM_SRAM_COLUMN_BUFFER = BUFx8_ASAP7_75t_L
