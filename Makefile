@@ -58,15 +58,18 @@ CHECKS_OUT ?= build/checks
 LANE_LAYOUT_DB = CHECK_LEVEL=lane CHECK_DB=$(SIGNOFF_LANE_OUT)/layout/final.odb
 TOP_LAYOUT_DB = CHECK_LEVEL=top CHECK_DB=$(SIGNOFF_TOP_OUT)/layout/final.odb
 
-.PHONY: post-layout-checks flat-timing clock-insertion hold-buffer-area slvt-share utilization-channels scan-enable scan-enable-mutants xcheck scan-shift
+.PHONY: post-layout-checks flat-timing clock-insertion lane-min-budgets hold-buffer-area slvt-share utilization-channels scan-enable scan-enable-mutants xcheck scan-shift
 
-post-layout-checks: flat-timing clock-insertion hold-buffer-area slvt-share utilization-channels scan-enable
+post-layout-checks: flat-timing clock-insertion lane-min-budgets hold-buffer-area slvt-share utilization-channels scan-enable
 
 flat-timing:
 	$(PYTHON) tests/flat_timing.py --top $(SIGNOFF_TOP_OUT) --lane $(SIGNOFF_LANE_OUT) --out $(CHECKS_OUT)/flat_timing --jobs 2
 
 clock-insertion:
 	$(PYTHON) tests/clock_insertion.py --top $(SIGNOFF_TOP_OUT) --lane $(SIGNOFF_LANE_OUT) --out $(CHECKS_OUT)/clock_insertion --jobs 2
+
+lane-min-budgets:
+	$(PYTHON) tests/lane_min_budgets.py --top $(SIGNOFF_TOP_OUT) --lane $(SIGNOFF_LANE_OUT) --out $(CHECKS_OUT)/lane_min_budgets
 
 hold-buffer-area:
 	$(LANE_LAYOUT_DB) openroad -threads 1 -no_init -exit tests/hold_buffer_area.tcl

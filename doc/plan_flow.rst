@@ -294,23 +294,22 @@ outside use: station offset in the window       50       stations clocked late o
 lane use: port buffer, wire, setup              50
 lane use: own sink offset in the window         50
 input delay (min)                               -10      station lead at FF less its clock-to-output
-output delay (min)                              0
+output delay (min)                              -10      station lag at FF plus its hold time
 ==============================================  =======  =====================================
 
-The minimum delays follow the clock placement as built (see Clock plan).
-The budget of -10 ps was taken from top-route-14, where a station was
-clocked at FF up to 33 ps before the lanes' mean, so that with its fastest
-clock-to-output of 28 ps its output could change 5 ps before the mean, and
-another 5 ps is kept for the layout to move. The lane meets hold against it
-with hold buffers behind its pins. In top-route-15 the stations that launch
-into a lane are clocked at FF from 355.0 ps, 22.5 ps before the lanes' mean
-of 377.5 ps, so their outputs change 5.5 ps after the mean at the earliest,
-15.5 ps inside the budget. The minimum output delay of 0 assumes that a
-station that captures from a lane is clocked no later than the lane's
-mean. In top-route-15 the ``from_lane`` stations are clocked at FF up to
-381.2 ps, 3.7 ps after it. The lane's outputs hold by 33.6 ps against that
-budget at FF, and the flat timing, which times these paths on the clocks as
-built, meets hold on them.
+The minimum delays follow the clock placement as built (see Clock plan),
+at FF, on the mean of each register's early and late clock arrival, and
+each keeps another 5 ps for the layout to move. The input budget was taken
+from top-route-14, where a station that launches into a lane was clocked up
+to 33 ps before the lanes' mean, so that with its fastest clock-to-output of
+28 ps its output could change 5 ps before the mean: -10 ps. The output
+budget was taken from top-route-15 with lane-trim-6, where a station that
+captures from a lane was clocked up to 3.9 ps after that lane's mean (the
+``from_lane_centre`` stations of ``g_spine[3]``), with a hold time of
+0.7 ps, so that a lane output must hold until 4.6 ps after the mean:
+-10 ps. The ``u_xchg`` stations, with hold times up to 6.7 ps, were clocked
+8.0 ps or more before the mean. The lane meets hold against both budgets
+with hold buffers behind its pins.
 
 In shift mode every lane and top port takes 4,000 ps (40% of the 10 ns
 period) on either side, with a minimum of 0.

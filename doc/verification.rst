@@ -634,6 +634,30 @@ placements inside the window (SRAM clocks early, the flops that feed them and
 the stations late or early) are printed for the SRAM pins only and are not
 judged.
 
+Lane minimum port delays
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/lane_min_budgets.py`` loads the same flat design in functional
+mode at FF and reads the minimum input and output delays from the lane's
+constraints. For every lane it takes the mean clock arrival of the lane's
+registers (macros and clock gates left out), each midway between early and
+late. For each register of the top that launches into a lane input, it
+takes the time at which the register's output can first change: its clock
+arrival plus its clock-to-output on the early path. For each register of
+the top that captures from a lane output, it takes the time until which
+it needs the data held: its clock arrival plus the hold time of its check
+through that pin. The check fails when an input can change earlier than
+the mean plus the minimum input delay, or an output must hold later than
+the mean less the minimum output delay, and when the session ends early or
+prints a line that it does not read. Ends at top ports (the scan chains)
+are listed and not judged, since the top's constraints budget them.
+
+On top-route-15 with lane-trim-6 it fails with the minimum output delay of
+0 that those runs were signed off with: the ``from_lane_centre`` stations
+of ``g_spine[3]`` need ``u_lane3``'s outputs held until 4.2 ps after its
+mean. With the present -10 ps it passes; the earliest input change is
+7.1 ps after the mean (``u_lane0``), against -10 ps.
+
 Hold-buffer area
 ~~~~~~~~~~~~~~~~
 
@@ -713,6 +737,7 @@ root, for example::
 
     python3 tests/flat_timing.py --top build/signoff/ltm_top --lane build/signoff/ltm_lane --out build/checks/flat_timing
     python3 tests/clock_insertion.py --top build/signoff/ltm_top --lane build/signoff/ltm_lane --out build/checks/clock_insertion
+    python3 tests/lane_min_budgets.py --top build/signoff/ltm_top --lane build/signoff/ltm_lane --out build/checks/lane_min_budgets
     CHECK_LEVEL=lane CHECK_DB=build/signoff/ltm_lane/layout/final.odb openroad -threads 1 -no_init -exit tests/hold_buffer_area.tcl
 
 The timing scripts run two OpenSTA sessions at once by default
