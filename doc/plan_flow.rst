@@ -340,10 +340,17 @@ launch into a lane and those that capture from it alike, hang from the trunk
 with one padding and spread around the lanes' mean of 596.1 ps. The lane's
 port budgets are set for the stations' placement (Lane port budgets). On the
 mean, the SRAM clock pins lead the lane registers by 41 ps at SS and 28 ps
-at FF, against the plan's 30 and 25, because the clock tree stage rounds the
-SRAM root's delay stages down. The earliest write clocks of the register
-files lie 0.9 ps before the window, and the core clock misses its 100 ps of
-skew by 0.5 ps. No flow step clocks the flops that feed SRAM inputs later than the other
+at FF, against the plan's 30 and 25, because the clock tree stage then took
+whole delay stages at the SRAM root, rounded down. The earliest write
+clocks of the register files lie 0.9 ps before the window, and the core
+clock misses its 100 ps of skew by 0.5 ps. The stage now takes whole BUFx4
+stages up to the first that reaches its target and swaps them one at a
+time for the SLVT twin, about 5 ps faster at SS, while that brings the SRAM
+pins nearer. On lane-plan-7's placement it put them 29.0 ps ahead of the
+registers at SS and 13.9 ps at FF on the placement's wire estimate, where
+whole stages rounded down had left 36.5 and 22.6 ps. The SLVT stages take
+less off at FF, so the lead at FF falls short of the plan's 25 ps. No flow
+step clocks the flops that feed SRAM inputs later than the other
 registers, so hold repair meets the SRAM inputs with buffers. HB1xp67 is freed from
 the platform's list of barred cells for hold repair after the tree is built,
 so that each of the about 2,000 SRAM inputs in a lane needs at most one hold

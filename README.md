@@ -134,7 +134,7 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 | `make views` | each level's hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDC, with a manifest |
 | `make handoff-check` | times the hand-off views against the sign-off slack of both levels |
 | `make signoff` | the whole flow, the sign-off of the lane and then the top with `--record`, the own checks, the scan shift simulation and the four-state check, ending with the verdicts (about 6.3 hours at 8 threads) |
-| `make post-layout-checks` | flat timing, clock insertion and skew, hold-buffer area, SLVT share, utilization and channels, on what sign-off wrote for each level |
+| `make post-layout-checks` | flat timing, clock insertion and skew, the lane's minimum port delays against the top's stations, hold-buffer area, SLVT share, utilization and channels, on what sign-off wrote for each level |
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed in 14.2 minutes
 at commit `b8e0d50` with no layout run beside it, in 24.3 minutes at
