@@ -141,8 +141,8 @@ VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_THREADS = 2
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LANE_RUN ?= lane-trim-6
-TOP_RUN ?= top-route-15
+LANE_RUN ?= lane-plan-7
+TOP_RUN ?= top-route-16
 corner_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
 level_views = $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v \

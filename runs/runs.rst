@@ -94,6 +94,12 @@ top-route-15           routed, ECO   +50.4     not read     +38.9   0         0 
 top-route-15           sign-off      n/a       n/a          n/a     0         n/a     clock slew, stopped
 top-route-15           clock leaf    n/a       n/a          n/a     0         0       1 register moved
 top-route-15           sign-off      +52.9     0            +10.9   0         0       SIGNOFF PASS
+lane-plan-7            clock tree    -1.5      not read     +10.0   n/a       n/a     SRAM root 5 stages, 3 SLVT
+lane-plan-7            global route  -7.7      -0.08        n/a     0         n/a     37 hold buffers
+lane-plan-7            routed        -8.4      not read     -0.9    0         6       extracted, before ECO
+lane-plan-7            ECO, routed   +15.0     not read     +5.1    0         0       665 cells changed
+lane-plan-7            ECO round     +6.5      not read     +3.3    0         0       71 cells changed
+lane-plan-7            setup trim    +1.8      not read     n/a     0         0       20 cells to SLVT, stopped
 =====================  ============  ========  ===========  ======  ========  ======  ==================
 
 Records:
@@ -108,6 +114,7 @@ Records:
 * RTL integration on the top-level testbench
 * Fresh-clone run of make signoff
 * Repair layout: lane-eco-6, lane-trim-6 and top-route-15
+* Clock lead layout: lane-plan-7
 
 The placement pictures are drawn by ``flow/picture.tcl`` and
 ``flow/picture.py`` from each run's placed database (macros red, cells blue,

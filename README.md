@@ -48,6 +48,21 @@ spans 100.1 ps, so only a new lane layout can meet it. The miss stands in
 write clocks out. `make signoff` has not been run from a fresh clone on
 this release.
 
+Since release 1.3 the flow mends both causes, and no release holds the
+mends yet. The lane's clock tree stage sets the SRAM clock root onto its
+target with SLVT trim stages, where it took whole stages rounded down, and
+the lane's minimum output delay is -10 ps in place of 0, derived from the
+stations of top-route-15 (Lane port budgets in the specification). A new
+own check, `make lane-min-budgets`, holds both minimum port delays to the
+top's stations as built; on top-route-15 with lane-trim-6 it fails against
+the output delay of 0 and passes against -10 ps. The lane has been laid out
+again on the mended flow as lane-plan-7 (record of the clock lead layout
+in `runs/`) up to its setup trim, which stopped at +1.8 ps at SS, short of
+its 2 ps margin, with no SLVT swap left on the worst path. The lane's final
+stage, its views and sign-off and a top on it have not been run, so the
+figures below are those of release 1.3, and `make lane-views`, and so
+`make signoff`, stop at that stage at the head of the tree.
+
 Release 1.2 (tag `v1.2`, lane-eco-5 and top-route-14) was signed off at
 both levels and passed every own check, and holds none of the repairs.
 Release 1.1 (tag `v1.1`, top-route-13) differs from it in the clock trim
@@ -139,7 +154,8 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed in 14.2 minutes
 at commit `b8e0d50` with no layout run beside it, in 24.3 minutes at
 `7482eb6` beside a top layout run, and in 19.5 minutes at `cf81c09` (the
-release 1.3 tag) with no other run beside it. `make ci` runs the RTL checks of both
+release 1.3 tag) with no other run beside it, and in 21.5 minutes at
+`1635818` beside the lane layout lane-plan-7. `make ci` runs the RTL checks of both
 levels (lock, design, bench, mutants and coverage) side by side and beside
 the flow stages. The testbench's 12 runs take 26.6 s of
 simulation at the top (the bench figure of top-route-15's sign-off).
@@ -162,13 +178,21 @@ the specification sets at the synthesized sizes of both levels.
 
 Open, with its figure in `signoff/pending`:
 
-* The clock insertion and skew at SS (row `clock_insertion`): the write
-  clock pins of each lane's `u_splat.g_bank[2]` register file arrive at
-  544.1 to 544.5 ps, before the window from 545 ps, and the core clock's
-  skew is 100.5 ps. The lane alone spans 100.1 ps, from that pin to the
-  late gated registers of `u_pyramid.upper_word`, since its SRAM clock
-  pins lead its registers by 41 ps at SS where the clock plan asks 30.
-  `make post-layout-checks`, and so `make signoff`, fail on it.
+* The clock insertion and skew at SS (row `clock_insertion`): in release
+  1.3 the write clock pins of each lane's `u_splat.g_bank[2]` register
+  file arrive at 544.1 to 544.5 ps, before the window from 545 ps, and the
+  core clock's skew is 100.5 ps. The lane alone spans 100.1 ps, from that
+  pin to the late gated registers of `u_pyramid.upper_word`, since its SRAM
+  clock pins lead its registers by 41 ps at SS where the clock plan asks
+  30. `make post-layout-checks`, and so `make signoff`, fail on it. The
+  clock tree stage now puts the SRAM clock pins 29.0 ps ahead at SS on the
+  placement's wire estimate (lane-plan-7); the top has not been laid out
+  on that lane, so the check has not been run on it.
+* The lane's layout on the mended flow (lane-plan-7) stops at its setup
+  trim: 20 SLVT swaps took the routed lane from -13.4 to +1.8 ps at SS,
+  short of the stage's 2 ps margin, and no swap on the worst path improves
+  it further. It has no pending row, since it is a flow stage's own margin
+  and not a limit.
 * The lane's outline and fill, kept as planned (row `lane_floorplan`).
 * The floorplan check's utilization: the scanned placement of lane-eco-6
   fills 52.0% of the outline, 0.02 points under the planned 54% within 2
