@@ -76,12 +76,30 @@ The setup trim found -13.4 ps at SS on the routed lane (-11.1 ps on
 lane-eco-6). With its cap of 12 swaps it stopped at 0.0 ps, short of its
 2 ps margin; the last swaps gained 0.6 to 1.0 ps each, since several paths
 lay near the worst. With the cap raised to 24 (commit ``7616848``) it ran
-again and stopped after 20 swaps at +1.8 ps::
+again and stopped after 19 swaps at +1.8 ps::
 
     setup trim: _080544_ from OA222x2_ASAP7_75t_L to OA222x2_ASAP7_75t_SL, worst setup slack 1.8 ps
     Error: setup_trim.tcl, 65 setup trim: no SLVT swap on the worst path improves 1.8 ps
 
-The layout stops there: the final stage, the views, the lane's sign-off and
-the top on this lane have not been run. The stage's 2 ps margin stands
-above the 0 that sign-off asks; on lane-eco-6 the trim and sign-off read
-the same worst slack (+2.4 ps).
+The trim reads the slack that sign-off reads (both +2.4 ps on lane-eco-6),
+so its margin was set to 1.5 ps (commit ``1877f92``) and the stage ran
+again from the ECO round's database. It made the same 19 swaps and ended at
++1.8 ps at SS; its hold check at FF read the swapped cells' paths at 16.5
+ps and more, and the lane's worst hold at FF at +5.5 ps. The final report
+read +1.81 ps at SS.
+
+Sign-off of lane-plan-7 (``signoff run signoff/ltm_lane.toml --record``,
+7 jobs, commit ``1877f92``) ended SIGNOFF PASS, 28 passed:
+
+==============================  ===========================================
+item                            lane-plan-7
+==============================  ===========================================
+setup, func, SS                 +1.8 ps
+hold, func, FF                  +5.5 ps (``xchg_e_in_data[20]``)
+hold, shift, FF                 +9.4 ps
+output hold, func, FF           +23.1 ps, against the -10 ps budget
+port register skew, SS          16.2 ps (at most 47.15 ps)
+static IR drop                  0.4904% (VSS)
+power, TT                       155.8 mW
+logic cells                     65,725
+==============================  ===========================================

@@ -99,7 +99,8 @@ lane-plan-7            global route  -7.7      -0.08        n/a     0         n/
 lane-plan-7            routed        -8.4      not read     -0.9    0         6       extracted, before ECO
 lane-plan-7            ECO, routed   +15.0     not read     +5.1    0         0       665 cells changed
 lane-plan-7            ECO round     +6.5      not read     +3.3    0         0       71 cells changed
-lane-plan-7            setup trim    +1.8      not read     n/a     0         0       20 cells to SLVT, stopped
+lane-plan-7            setup trim    +1.8      not read     n/a     0         0       19 cells to SLVT, margin 1.5 ps
+lane-plan-7            sign-off      +1.8      0            +5.5    0         0       SIGNOFF PASS
 =====================  ============  ========  ===========  ======  ========  ======  ==================
 
 Records:
