@@ -160,9 +160,8 @@ pad chain, so that the top's flops reach the lanes' arrival. The foot buffer
 drives a pad chain that clocks the register-clock divider inside the core
 clock's window; the divider, its inverter and the multiplexer drive the
 register block's own tree, which takes it to its later insertion delay. The
-repeater, the tap, the divider's pad chain and the cells of the register
-clock's source are SLVT or mixed with LVT where the clock trim stage set
-them on the routed database.
+repeater, the divider's pad chain and the cells of the register clock's
+source are SLVT.
 
 .. include:: generated/clock_latency.rst
 

@@ -459,10 +459,6 @@ top-cts             own trunk and pad chains, trees, timing repair      ``3_plac
 top-grt, top-route  global and detailed route                           ``4_cts.odb``
 top-eco             routed-database ECO                                 ``5_2_route_drt.odb``
 top-eco-round       second ECO round on extracted wires, fill           ``5_2_route_eco1.odb``
-top-clock-trim      clock cells swapped between threshold voltages on   ``5_route_eco2.odb``
-                    extracted wires, no wire changed
-top-clock-leaf      registers with a slow clock slew moved to a leaf    ``5_route_trim.odb``
-                    net, every signal net routed again, fill
 top-final           final report and GDS                                ``5_route.odb``
 lane-check          floorplan and scan target check of the placed lane  ``3_place.odb``
 top-check           the same for the placed top                         ``3_place.odb``
@@ -534,32 +530,19 @@ routing, so that every net but its own new ones is timed on its wires, and:
    nets of changed cells met 953,487 markers at 30% of its first iteration
    on lane-eco-3's database, which the first round had left with none.
 
-At the top a clock trim stage (``flow/top/clock_trim.tcl``) follows the
-second round. The clock tree stage balances the trunk, the pad chains and
-the divider on the placement's estimate, which takes no coupling, and the
-trunk's routed wires moved the lanes' arrival by up to 18 ps against it.
-The stage extracts the filled database, times it at SS, and swaps clock
-cells between threshold voltages of one footprint: the lane tap to SLVT
-while the lanes' register mean lies after 596 ps, and the divider's pad
-stages to LVT, from the divider back, while the divider lies before
-553 ps. After each swap it times the whole design again, since OpenSTA's
-``report_arrival`` read only about half of a swap's change before that
-(top-route-13), and at its end it stops the flow when its last readings
-differ from one more full update by more than 0.05 ps; that guard was seen
-to fail on the stage without the update. It stops the flow when either
-clock stays outside its bound. It writes the swaps
-into an untouched copy of the second round's database, because the
-extraction encodes every wire again and drops the router's patches. No
-wire changes.
-
-The top's last stage before the final report is a clock leaf repair
-(``flow/top/clock_leaf.tcl``). The tree builder can leave a register on an
-upper net of the tree beside the clock buffers, where the wire is long and
-the slew slow. The stage moves every register with more than 65 ps of
-clock slew at SS to the nearest leaf net within 30 um that has less than
-55 ps, with the lane ECO's leaf move (``flow/clock_eco.tcl``), and routes
-every signal net again. When nothing moves it passes on the trim's
-database untouched.
+Two routed-database stages of the top stand in the tree outside the flow.
+A clock trim (``flow/top/clock_trim.tcl``) extracts the filled database,
+times it at SS, and swaps clock cells between threshold voltages of one
+footprint: the lane tap to SLVT while the lanes' register mean lies after
+596 ps, and the divider's pad stages to LVT while the divider lies before
+553 ps. A clock leaf repair (``flow/top/clock_leaf.tcl``) moves every
+register with more than 65 ps of clock slew at SS to a leaf net within
+30 um that has less than 55 ps, and routes every signal net again. On
+top-route-16 the trim read the lanes' register mean at 588.9 ps and the
+divider at 566.6 ps and swapped no cell, and the leaf repair found no clock
+pin over 65 ps and moved no register, so the final report reads the second
+round's database. Both run as flow stages at commit ``b174ed7``
+(``make top-clock-trim``, ``make top-clock-leaf``).
 
 In the lane a setup trim stage (``flow/lane/setup_trim.tcl``) follows the
 second round in the same way. The second round times its own new nets
@@ -567,7 +550,7 @@ without wires, so the routed lane can read a few picoseconds worse at SS
 than the round did. The stage times the filled database at SS on its
 extracted wires, tries each LVT cell of the worst setup path in SLVT,
 keeps the swap that leaves the best worst slack, and repeats until the
-worst slack is 2 ps above 0, with at most 12 swaps. It stops the flow
+worst slack is 1.5 ps above 0, with at most 24 swaps. It stops the flow
 when no swap helps or the swaps run out. A second session at FF
 (``flow/lane/trim_hold.tcl``) reads the hold slack through every swapped
 cell and stops the flow below 5 ps.

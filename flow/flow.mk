@@ -95,13 +95,11 @@ KEY_top-grt := $(KEY_top-cts)
 KEY_top-route := $(KEY_top-cts)
 KEY_top-eco := $(call content_hash,flow/eco.tcl flow/eco_common.tcl flow/top/eco.mk flow/top/eco_constraints.tcl,$(TOP_ECO_DONT_USE) $(KEY_top-route))
 KEY_top-eco-round := $(call content_hash,flow/eco_round.tcl flow/eco_common.tcl flow/top/eco_round.mk,$(KEY_top-eco))
-KEY_top-clock-trim := $(call content_hash,flow/top/clock_trim.tcl flow/top/clock_trim.mk flow/top/clock_measure.tcl flow/eco_common.tcl,$(KEY_top-eco-round))
-KEY_top-clock-leaf := $(call content_hash,flow/top/clock_leaf.tcl flow/top/clock_leaf.mk flow/clock_eco.tcl flow/eco_common.tcl,$(KEY_top-clock-trim))
-KEY_top-final := $(KEY_top-clock-leaf)
+KEY_top-final := $(KEY_top-eco-round)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-abstract top-synth top-floorplan top-place \
         lane-scan lane-cts lane-grt lane-route lane-eco lane-eco-round lane-setup-trim lane-final lane-views \
-        top-scan top-cts top-grt top-route top-eco top-clock-trim top-clock-leaf top-final \
+        top-scan top-cts top-grt top-route top-eco top-final \
         lane-check top-check flow-keys FORCE
 lane-synth: $(FLOW_BUILD)/lane-synth.done
 lane-floorplan: $(FLOW_BUILD)/lane-floorplan.done
@@ -126,13 +124,11 @@ top-grt: $(FLOW_BUILD)/top-grt.done
 top-route: $(FLOW_BUILD)/top-route.done
 top-eco: $(FLOW_BUILD)/top-eco.done
 top-eco-round: $(FLOW_BUILD)/top-eco-round.done
-top-clock-trim: $(FLOW_BUILD)/top-clock-trim.done
-top-clock-leaf: $(FLOW_BUILD)/top-clock-leaf.done
 top-final: $(FLOW_BUILD)/top-final.done
 
 # Show the stage keys
 flow-keys:
-	@$(foreach stage,lane-synth lane-floorplan lane-global-place lane-place lane-abstract lane-scan lane-cts lane-grt lane-route lane-eco lane-eco-round lane-setup-trim lane-final lane-views top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-eco-round top-clock-trim top-clock-leaf top-final,echo "$(stage) $(KEY_$(stage))";)
+	@$(foreach stage,lane-synth lane-floorplan lane-global-place lane-place lane-abstract lane-scan lane-cts lane-grt lane-route lane-eco lane-eco-round lane-setup-trim lane-final lane-views top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-eco-round top-final,echo "$(stage) $(KEY_$(stage))";)
 
 # Rewrite a key only when it changed
 $(FLOW_BUILD)/%.key: FORCE
@@ -313,26 +309,7 @@ $(FLOW_BUILD)/top-eco-round.done: $(FLOW_BUILD)/top-eco-round.key $(FLOW_BUILD)/
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco2.odb
 	@cp $< $@
 
-# Clock trim on the routed database
-# The stage reads the second round's copy and writes 5_route.odb again, so it
-# can run again without the rounds.
-$(FLOW_BUILD)/top-clock-trim.done: $(FLOW_BUILD)/top-clock-trim.key $(FLOW_BUILD)/top-eco-round.done
-	@echo "flow: top clock trim on $(TOP_RESULTS)/5_route_eco2.odb"
-	$(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/top/clock_trim.mk WORK_HOME=$(FLOW_BUILD)/top LANE_VIEWS=$(LANE_RESULTS) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" CORNERS=slow \
-	  run RUN_SCRIPT=$(LTM_ROOT)/flow/top/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_trim.odb
-	@cp $< $@
-
-# The clock leaf repair starts from the trim's copy, so that it can run
-# again alone, and ends with fill on whatever it wrote.
-$(FLOW_BUILD)/top-clock-leaf.done: $(FLOW_BUILD)/top-clock-leaf.key $(FLOW_BUILD)/top-clock-trim.done
-	@echo "flow: top clock leaf repair on $(TOP_RESULTS)/5_route_trim.odb"
-	$(ORFS) DESIGN_CONFIG=$(LTM_ROOT)/flow/top/clock_leaf.mk WORK_HOME=$(FLOW_BUILD)/top LANE_VIEWS=$(LANE_RESULTS) DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" CORNERS=slow \
-	  run RUN_SCRIPT=$(LTM_ROOT)/flow/top/clock_leaf.tcl RUN_LOG_NAME_STEM=5_5_clock_leaf
-	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-5_3_fillcell do-5_route do-5_route.sdc
-	@cp $< $@
-
-$(FLOW_BUILD)/top-final.done: $(FLOW_BUILD)/top-final.key $(FLOW_BUILD)/top-clock-leaf.done
+$(FLOW_BUILD)/top-final.done: $(FLOW_BUILD)/top-final.key $(FLOW_BUILD)/top-eco-round.done
 	@echo "flow: top final report and GDS from $(TOP_RESULTS)/5_route.odb"
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-finish
 	$(ORFS_TOP_ROUTE) $(CTS_CELLS) do-gds

@@ -1,4 +1,7 @@
 # Top clock leaf repair settings
+#
+# Outside the flow: on top-route-16 the stage changed nothing. It runs as
+# make top-clock-leaf at commit b174ed7.
 
 include $(dir $(DESIGN_CONFIG))eco_round.mk
 

@@ -1,4 +1,7 @@
 # Top clock leaf repair on the routed database
+#
+# Outside the flow: on top-route-16 the stage changed nothing. It runs as
+# make top-clock-leaf at commit b174ed7.
 
 source $::env(LTM_ROOT)/flow/eco_common.tcl
 eco::load 5_route_trim.odb 5_route_trim.spef

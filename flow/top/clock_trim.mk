@@ -1,4 +1,7 @@
 # Top clock trim settings
+#
+# Outside the flow: on top-route-16 the stage changed nothing. It runs as
+# make top-clock-trim at commit b174ed7.
 
 include $(dir $(DESIGN_CONFIG))route.mk
 

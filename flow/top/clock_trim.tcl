@@ -1,5 +1,8 @@
 # Top clock trim on the routed database
 #
+# Outside the flow: on top-route-16 the stage changed nothing. It runs as
+# make top-clock-trim at commit b174ed7.
+#
 # The tree stage balances the clock on the placement's estimate, which takes
 # no coupling. Routed, the trunk's wires run beside signal nets on M7: on
 # top-route-12 the wire to the repeater took 37.9 ps and the one to the tap

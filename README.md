@@ -142,7 +142,7 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 | `make lane-eco` | the lane through scan, clock tree, routing and the first routed-database ECO round |
 | `make lane-eco-round` | the lane's second ECO round, on the first round's extracted wires, and fill |
 | `make lane-views` | the lane through the setup trim (worst-path cells swapped to SLVT on the routed database), GDS and its three timing views |
-| `make top-final` | the top through scan, clock tree, routing, both routed-database ECO rounds, the clock trim, the clock leaf repair and GDS |
+| `make top-final` | the top through scan, clock tree, routing, both routed-database ECO rounds and GDS |
 | `make xcheck` | the four-state reset check |
 | `make scan-shift` | the scan shift simulation of both levels |
 | `make pictures` | the layout pictures in `runs/` from each level's final GDS (about 1.5 minutes) |
