@@ -32,8 +32,8 @@ test or run that covers it. A row whose test has not yet landed says so.
        master uses only those.
      - bench: every register access aligned by ``reg_clk_phase``, every run:
        pass; sign-off's sdc group, which checks the port delays of both
-       modes at three corners: passes at both levels (lane-trim-6 and
-       top-route-15)
+       modes at three corners: passes at both levels (lane-plan-7 and
+       top-route-16)
    * - R3
      - With both resets asserted in a four-state simulation the divider
        starts at X, the register clock is X and never clears.
@@ -110,7 +110,7 @@ test or run that covers it. A row whose test has not yet landed says so.
        because at 11.88 um its global route overflowed by 11,668
        (runs record of the top foot strip). The own channel check passes
        on the routed top (top-route-4) and lane (lane-route-2), and again
-       on top-route-15 and lane-trim-6
+       on top-route-16 and lane-plan-7
    * - R12
      - A macro clock offset set at the slow corner shrinks at the fast one
        and leaves about 2,000 SRAM inputs per lane short of hold.
@@ -134,7 +134,10 @@ test or run that covers it. A row whose test has not yet landed says so.
        margin in the top's FF round the top's check passes at 8.26%
        (top-route-14), hold met at every corner. With the SRAM hold
        derate, lane-trim-6 passes at 4.71% and top-route-15 at 8.65%, hold
-       met at every corner in both sign-off runs
+       met at every corner in both sign-off runs. With the SRAM clock root
+       trimmed onto its target, lane-plan-7 passes at 4.95% and
+       top-route-16 at 8.48%, hold met at every corner in both sign-off
+       runs
    * - R13
      - The later register-clock insertion makes every core-to-register path
        hold-critical, and lane clocks run late against padded stations.
@@ -165,7 +168,13 @@ test or run that covers it. A row whose test has not yet landed says so.
        FF). With top-route-15 and lane-trim-6 flat hold is met in both
        modes (+8.6 ps at FF, +19.8 ps at SS), with the stations into the
        lanes clocked from 22.5 ps before the lanes' mean at FF and the
-       ``from_lane`` stations up to 3.7 ps after it
+       ``from_lane`` stations up to 3.7 ps after it. The lane's minimum
+       output delay is therefore -10 ps as well. lane-plan-7 meets hold
+       against both budgets in its own sign-off (+5.5 ps at FF), and with
+       top-route-16 flat hold is met in both modes (+9.4 ps at FF,
+       +17.7 ps at SS); the own check of the lane's minimum port delays
+       passes, with the earliest input change 2.5 ps after a lane's mean
+       and the latest output hold 7.9 ps before it at FF
    * - S1
      - The AXI4-Lite inputs are launched by the master's core-clock flops
        at the core insertion delay but captured at the later register-clock
@@ -175,7 +184,7 @@ test or run that covers it. A row whose test has not yet landed says so.
      - The ``s_axil`` ports are also timed against a virtual clock with the
        master's core-clock latency, both ways and at both corners, and hold
        repair pads the inputs.
-     - virtual clock in the top's SDC; the top's sign-off (top-route-15)
+     - virtual clock in the top's SDC; the top's sign-off (top-route-16)
        times the ports against it at SS, TT and FF in both modes: every
        register-port setup and hold check passes, as does the whole slack
        group

@@ -11,17 +11,19 @@ of each level. The ports and registers are specified in the Adhafera-LTM
 interface, and the floorplan, clocks and constraints in the Adhafera-LTM
 specification.
 
-The figures below are those of release 1.3. They come from the routed
-lane lane-trim-6 and from top-route-15, the top that holds four copies of
-it, whose whole sign-off runs both pass, and the flat timing of the
-assembly passes. The block is not signed off, because the clock insertion
-check misses its window at SS by less than a picosecond. That miss and the
-others that remain are listed at the end of this guide. Both generated tables were written from these runs.
+The figures below are those of release 1.4. They come from the routed
+lane lane-plan-7 and from top-route-16, the top that holds four copies of
+it, whose whole sign-off runs both pass; the flat timing of the assembly
+and every own check of the project pass too. The requirements count the
+block as signed off only after one run of the whole flow and sign-off
+from a clean checkout, which has not been run on this release. The items
+that remain open are listed at the end of this guide. Both generated
+tables were written from these runs.
 
 Outline and pins
 ----------------
 
-The block is 329.94 um wide and 511.38 um tall (top-route-15). It routes on M1
+The block is 329.94 um wide and 511.38 um tall (top-route-16). It routes on M1
 to M7 and leaves M8 and above to you. All 284 signal pins stand in one row on
 the south edge, 79.2 um long and centred on the spine, alternately on M5
 (0.024 by 0.192 um) and M7 (0.032 by 0.192 um), about 0.28 um apart. Each bus
@@ -54,8 +56,8 @@ The block's constraints give its ports these budgets, in ps. Each delay
 counts from the clock edge as it arrives at the register whose arrival is
 nearest that clock's mean over the top's own registers, that is from the
 edge at the ``clk`` port plus the block's insertion delay. At SS these means
-are 594.5 ps for the core clock and 749.1 ps for the register clock
-(top-route-15).
+are 585.5 ps for the core clock and 749.8 ps for the register clock
+(top-route-16).
 
 ==========================  ============  ==============  ===========================
 ports                       clock         input max, min  output max, min
@@ -85,7 +87,7 @@ Lane partition
 Each lane is a 158.544 by 237.6 um partition routed on M1 to M6. In master
 coordinates its 252 signal pins stand on M4 along its east edge, from 0.97 to
 50.5 um above its bottom edge, and its supply pins are M6 straps. The four
-copies are placed as below (top-route-15). The origin is the lower left corner
+copies are placed as below (top-route-16). The origin is the lower left corner
 of the placed outline. The lower pair is flipped, so the pin cluster of every
 lane faces the centre channel.
 
@@ -116,7 +118,7 @@ lane's insertion is given in the clock latency table.
 The second table lists every signal pin from the bottom edge up. The delay
 columns are the input or output delay that the lane's constraints set
 outside the pin, in ps. The last column names what meets the pin in
-``ltm_top``, traced through buffers and inverters in top-route-15's netlist.
+``ltm_top``, traced through buffers and inverters in top-route-16's netlist.
 ``n`` is the lane index, so ``g_spine[n]`` is ``g_spine[2]`` at ``u_lane2``.
 A name without ``n`` is one register that serves all four lanes. Synthesis
 merged the equal centre stations of ``px_in_valid``, ``px_in_sof`` and
@@ -133,7 +135,7 @@ abstract and the lane's timing view that ``signoff/ltm_top.toml`` names and
 the sign-off output folders of both levels. Run it again after the layout
 changes, and name the runs that made its inputs::
 
-    python3 tests/lane_ports.py --runs "lane-trim-6 and top-route-15"
+    python3 tests/lane_ports.py --runs "lane-plan-7 and top-route-16"
 
 It writes ``doc/generated/lane_ports.rst`` and keeps the sessions' logs in
 ``build/checks/lane_ports``. It runs four OpenSTA sessions of the lane (two
@@ -186,13 +188,14 @@ Note these points when you read the table:
 
 The specification asks for an insertion delay of 595 ps for the core clock
 and 714 ps for the register clock at every flop and macro clock pin, with
-100 ps of skew per domain. In top-route-15 the register clock meets it at
-SS and FF, and the core clock at FF. At SS the core clock misses it by less
-than a picosecond. Its 45,438 sinks lie from 544.1 ps (the write clocks of
-each lane's ``u_splat.g_bank[2]`` register file, before the window from
-545 ps) to 644.6 ps (the lanes' late gated branches), mean 596.3 ps and
-skew 100.5 ps, and the register clock's from 744.3 to 754.5 ps. At FF the
-core clock's skew is 59.7 ps and every sink lies within 50 ps of the mean.
+100 ps of skew per domain. In top-route-16 both clocks meet it at SS and
+FF. At SS the core clock's 45,438 sinks lie from 547.9 ps (the lanes' SRAM
+clock pins) to 640.9 ps (the lanes' late gated branches), mean 594.1 ps
+and skew 93.0 ps, and the register clock's 1,132 from 745.8 to 752.9 ps.
+At FF the core clock's skew is 51.9 ps and the register clock's 6.4 ps,
+and every sink lies within 50 ps of its clock's mean. On the mean the
+lanes' SRAM clock pins lead the lane registers by 35.7 ps at SS and
+20.7 ps at FF.
 Note that the trunk's wires run beside signal
 nets on M7 and their coupling moved the lanes' arrival by up to 18 ps
 between two routes of the same placement, so a change of the trunk's
@@ -205,7 +208,7 @@ sinks by walking the lane's clock tree from its clock pin in a session of
 the lane alone, and then takes every arrival in one flat session for each
 corner, the way the flat timing check loads both levels::
 
-    python3 tests/clock_latency.py --runs "lane-trim-6 and top-route-15"
+    python3 tests/clock_latency.py --runs "lane-plan-7 and top-route-16"
 
 It writes ``doc/generated/clock_latency.rst``, keeps the sessions' logs and
 arrivals in ``build/checks/clock_latency``, and takes about 9 minutes on two
@@ -269,15 +272,15 @@ with the activity of the testbench workload run.
 ============  =====  ================  ================  ============  ==========================
 level         limit  ``VDD``           ``VSS``           run           fed at
 ============  =====  ================  ================  ============  ==========================
-``ltm_lane``  1.5%   0.486% (3.40 mV)  0.490% (3.43 mV)  lane-trim-6   its 44 M6 pin shapes a net
-``ltm_top``   1.5%   1.054% (7.38 mV)  1.216% (8.51 mV)  top-route-15  its 61 M7 pin shapes a net
+``ltm_lane``  1.5%   0.486% (3.40 mV)  0.490% (3.43 mV)  lane-plan-7   its 44 M6 pin shapes a net
+``ltm_top``   1.5%   1.054% (7.38 mV)  1.216% (8.52 mV)  top-route-16  its 61 M7 pin shapes a net
 ============  =====  ================  ================  ============  ==========================
 
 The top's worst points lie on its grid over ``u_lane2`` (``VDD``) and
 ``u_lane3`` (``VSS``). The lane's own drop adds to the top's, so the two
 levels together drop at most 1.71% on ``VSS``. That sum is an upper bound,
-because the two worst points need not meet. The lane draws 155.9 mW and the
-whole block 632.8 mW in those runs. Note the limits of these figures:
+because the two worst points need not meet. The lane draws 155.8 mW and the
+whole block 632.3 mW in those runs. Note the limits of these figures:
 
 * Sign-off takes every pin shape of a level as an ideal supply, so the drop
   in your grid from the bumps down to the M7 straps is not in them.
@@ -297,12 +300,12 @@ inverted.
 =====  ===========  ===================  =====  ========
 bit    partition    clock in functional  flops  inverted
 =====  ===========  ===================  =====  ========
-4i     lane ``i``   ``core_clk``         2,701  yes
+4i     lane ``i``   ``core_clk``         2,702  no
 4i+1   lane ``i``   ``core_clk``         2,702  no
 4i+2   lane ``i``   ``core_clk``         2,702  no
 4i+3   lane ``i``   ``core_clk``         2,702  no
 16     ``ltm_top``  ``core_clk``         2,094  no
-17     ``ltm_top``  ``reg_clk``          1,131  yes
+17     ``ltm_top``  ``reg_clk``          1,132  no
 =====  ===========  ===================  =====  ========
 
 Shift with ``scan_mode`` and ``scan_en`` at 1 and ``clk`` at 10 ns. In scan
@@ -315,7 +318,7 @@ is not timed at any speed.
 The chains are stitched by location after placement, in a serpentine from
 the south edge. ``make scan-shift`` shifts a pattern through all 18 chains in
 a simulation of the scan stage's netlists, and passed for the flows of
-lane-eco-6 and top-route-15 (39.8 minutes). It has not been run on the routed netlists.
+lane-plan-7 and top-route-16 (29.0 minutes). It has not been run on the routed netlists.
 
 Views
 -----
@@ -344,15 +347,15 @@ hand-off file gives it as a plain delay. An input delay holds the budget plus
 that register's clock arrival at the corner. An output delay holds the
 budget less the clock delay that the timer takes for the check at the
 capturing end, which for ``reg_clk`` differs from the arrival (at SS on
-top-route-15 setup takes 722.3 ps against an early arrival of 700.0 ps, and
-hold 775.8 ps against a late arrival of 798.1 ps). A path delay that ends at such a port is repeated for
+top-route-16 setup takes 723.5 ps against an early arrival of 700.1 ps, and
+hold 776.1 ps against a late arrival of 799.4 ps). A path delay that ends at such a port is repeated for
 each port with the same amount taken off. Each file therefore holds one mode
 at one corner, and its header lists the arrivals and delays that it used.
 
 ``make handoff-check`` reads each stand-alone file alone in OpenSTA with the
 level's final netlist, its SPEF and its Liberty, and compares the worst
 setup and hold slack inside the level and at its ports with sign-off's. On
-the views of lane-trim-6 and top-route-15 all 72 slacks of the 12 sessions
+the views of lane-plan-7 and top-route-16 all 72 slacks of the 12 sessions
 lie within 0.05 ps of sign-off's (the limit is 1 ps).
 
 Use the top's LEF and GDS to place the block and to check your layout. The
@@ -400,19 +403,20 @@ two folders and at a folder of its own for the logs::
 
     make flat-timing SIGNOFF_TOP_OUT=build/signoff/ltm_top SIGNOFF_LANE_OUT=build/signoff/ltm_lane CHECKS_OUT=build/checks
 
-On top-route-15 with lane-trim-6 it passes in both modes at SS and FF. The
-worst setup is +2.4 ps at SS (the lane's own path into the write data of
-``u_slicer.g_bank[1]``), and the worst hold +8.6 ps at FF inside a lane. Note that in the flat session the top's port budgets count
+On top-route-16 with lane-plan-7 it passes in both modes at SS and FF. The
+worst setup is +1.8 ps at SS (the lane's own path into
+``u_slicer.u_interp.delta1[100]``), and the worst hold +9.4 ps at FF inside
+a lane. Note that in the flat session the top's port budgets count
 from the mean arrival over the registers of both levels, so the port paths
 differ from the top's own sign-off.
 
 Open items
 ----------
 
-These misses stand in the pending list of the sign-off configuration,
-with their figures. Both levels' sign-off runs pass (lane-trim-6 and
-top-route-15), ``levels`` among the top's groups, and so do the flat
-timing of the assembly and every own check but the clock insertion.
+These items stand in the pending list of the sign-off configuration, with
+their figures. Both levels' sign-off runs pass (lane-plan-7 and
+top-route-16), ``levels`` among the top's groups, and so do the flat timing
+of the assembly and every own check.
 
 .. list-table::
    :header-rows: 1
@@ -421,17 +425,11 @@ timing of the assembly and every own check but the clock insertion.
    * - item
      - figure
      - run
-   * - clock insertion and skew
-     - At SS the write clocks of each lane's ``u_splat.g_bank[2]`` arrive
-       at 544.1 to 544.5 ps, before the window from 545 ps, and the core
-       clock's skew is 100.5 ps against under 100 ps. The lane alone spans
-       100.1 ps.
-     - lane-trim-6 in top-route-15
    * - lane outline
      - The outline stays 158.544 by 237.6 um. The scanned placement fills
        52.0% of it, under the planned 54% within 2 points, and the routed
-       lane 54.69%.
-     - lane-eco-6, lane-trim-6
+       lane 54.76%.
+     - lane-plan-7
 
 Note also that the top's clock trunk has no non-default rule and runs
 beside signal nets on M7, whose coupling moves the lanes' clock arrival by

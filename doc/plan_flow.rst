@@ -309,7 +309,10 @@ captures from a lane was clocked up to 3.9 ps after that lane's mean (the
 0.7 ps, so that a lane output must hold until 4.6 ps after the mean:
 -10 ps. The ``u_xchg`` stations, with hold times up to 6.7 ps, were clocked
 8.0 ps or more before the mean. The lane meets hold against both budgets
-with hold buffers behind its pins.
+with hold buffers behind its pins. On top-route-16 with lane-plan-7 the
+own check of the lane's minimum port delays reads the earliest input change
+2.5 ps after a lane's mean and the latest output hold 7.9 ps before it, both
+inside their budgets of -10 ps.
 
 In shift mode every lane and top port takes 4,000 ps (40% of the 10 ns
 period) on either side, with a minimum of 0.
@@ -327,29 +330,28 @@ at the fast corner.
 =================================  ===============  ===============================
 sinks                              window at SS     as built at SS
 =================================  ===============  ===============================
-core clock, all sinks              545 to 645       544.1 to 644.6, mean 596.2
-register clock, all sinks          664 to 764       744.3 to 754.5
-SRAM clock pins                    545 to 580       544.1 to 570.3
-lane registers                     545 to 645       568.3 to 644.6
-top core clock registers           545 to 645       565.6 to 613.3
+core clock, all sinks              545 to 645       547.9 to 640.9, mean 594.1
+register clock, all sinks          664 to 764       745.8 to 752.9
+SRAM clock pins                    545 to 580       547.9 to 574.5
+lane registers                     545 to 645       563.9 to 640.9
+top core clock registers           545 to 645       566.6 to 609.6
 =================================  ===============  ===============================
 
-The figures are those of lane-trim-6 and top-route-15, from the clock latency
+The figures are those of lane-plan-7 and top-route-16, from the clock latency
 table of the integration notes. The top's own registers, the stations that
 launch into a lane and those that capture from it alike, hang from the trunk
-with one padding and spread around the lanes' mean of 596.1 ps. The lane's
-port budgets are set for the stations' placement (Lane port budgets). On the
-mean, the SRAM clock pins lead the lane registers by 41 ps at SS and 28 ps
-at FF, against the plan's 30 and 25, because the clock tree stage then took
-whole delay stages at the SRAM root, rounded down. The earliest write
-clocks of the register files lie 0.9 ps before the window, and the core
-clock misses its 100 ps of skew by 0.5 ps. The stage now takes whole BUFx4
-stages up to the first that reaches its target and swaps them one at a
-time for the SLVT twin, about 5 ps faster at SS, while that brings the SRAM
-pins nearer. On lane-plan-7's placement it put them 29.0 ps ahead of the
-registers at SS and 13.9 ps at FF on the placement's wire estimate, where
-whole stages rounded down had left 36.5 and 22.6 ps. The SLVT stages take
-less off at FF, so the lead at FF falls short of the plan's 25 ps. No flow
+with one padding and spread around the lanes' mean of 594.5 ps. The lane's
+port budgets are set for the stations' placement (Lane port budgets). The
+lane's clock tree stage gives the SRAM clock root whole BUFx4 stages up to
+the first that reaches its target and then swaps them one at a time for
+the SLVT twin, about 4 ps faster at SS, while that brings the SRAM pins
+nearer the target. On lane-plan-7's placement it took five stages, three
+of them SLVT, and put the SRAM pins 29.0 ps ahead of the registers at SS
+and 13.9 ps at FF on the placement's wire estimate. As routed, on the
+mean, they lead by 35.7 ps at SS and 20.7 ps at FF, against the plan's 30
+and 25: routing adds about 6 ps to the lead, and an SLVT stage takes less
+off at FF than at SS. Every SRAM clock pin lies inside its window at SS,
+and every core-clock sink inside the core window at SS and FF. No flow
 step clocks the flops that feed SRAM inputs later than the other
 registers, so hold repair meets the SRAM inputs with buffers. HB1xp67 is freed from
 the platform's list of barred cells for hold repair after the tree is built,

@@ -656,7 +656,11 @@ On top-route-15 with lane-trim-6 it fails with the minimum output delay of
 0 that those runs were signed off with: the ``from_lane_centre`` stations
 of ``g_spine[3]`` need ``u_lane3``'s outputs held until 4.2 ps after its
 mean. With the present -10 ps it passes; the earliest input change is
-7.1 ps after the mean (``u_lane0``), against -10 ps.
+7.1 ps after the mean (``u_lane0``), against -10 ps. On top-route-16 with
+lane-plan-7, whose lane was signed off against -10 ps, it passes: the
+earliest input change is 2.5 ps after the mean (``u_lane1``, from
+``u_xchg.east_in_data[60]``) and the latest output hold 7.9 ps before it
+(``u_lane0``, at ``g_spine[0].u_from_lane_centre.q[19]``).
 
 Hold-buffer area
 ~~~~~~~~~~~~~~~~
@@ -971,7 +975,42 @@ passed (545.1 to 644.6 ps, skew 99.5 ps). With them it fails on the write
 clocks of each lane's ``u_splat.g_bank[2]``, at 544.1 to 544.5 ps, before
 the window from 545 ps. The lane alone spans 100.1 ps from that pin to its
 latest gated registers (``u_pyramid.upper_word``), so no placement of the
-lane in the top meets both the window and the skew. The miss is listed in
-the pending list. The generated clock latency table walks the tree and
+lane in the top meets both the window and the skew. The miss stood in
+the pending list until lane-plan-7. The generated clock latency table walks the tree and
 counted the write clocks before, and it gives 554.0 ps as the earliest
 SRAM clock pin of lane-eco-5 within top-route-14.
+
+On lane-plan-7 and top-route-16 (``make -k post-layout-checks`` on the
+sign-off databases of both runs with ``--record``, after both had ended;
+``make scan-shift`` and ``make xcheck`` at commit ``b174ed7``):
+
+==========================  ===================================  =======
+check                       lane-plan-7 and top-route-16         result
+==========================  ===================================  =======
+hold-buffer area, lane      9,452 buffers, 552.1 of 11,155.3     PASS
+                            um2, 4.95%
+hold-buffer area, top       3,296 buffers, 222.5 of 2,623.8      PASS
+                            um2, 8.48%
+SLVT share                  lane 2.34%, top 0.59%                PASS
+utilization, lane           54.76% of the outline                PASS
+channels                    lane 9, top 8 within their limits    PASS
+scan enable                 lane 10,808 SE pins, 4 ``scan_in``   PASS
+                            bits; top 3,226 and 4 lane pins, 18
+                            bits
+flat timing                 setup +1.8 ps at SS, hold +9.4 ps    PASS
+                            at FF, both modes
+clock insertion and skew    SS: core 547.9 to 640.9 ps, mean     PASS
+                            594.1 ps, skew 93.0 ps; register
+                            clock 745.8 to 752.9 ps. FF: core
+                            343.8 to 395.7 ps, skew 51.9 ps
+lane minimum port delays    earliest input change +2.5 ps,       PASS
+                            latest output hold -7.9 ps from a
+                            lane's mean, budgets -10 ps
+scan shift                  18 chains (29.0 minutes)             PASS
+four-state check            no unknown control output            PASS
+==========================  ===================================  =======
+
+The lane's SRAM clock root now lands on its target with SLVT trim stages
+(Adhafera-LTM specification, Clock plan): the earliest SRAM clock pin is
+547.9 ps at SS, 2.9 ps inside the window, and the core clock's skew
+93.0 ps.

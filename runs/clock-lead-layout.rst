@@ -1,5 +1,5 @@
-Clock lead layout: lane-plan-7
-==============================
+Clock lead layout: lane-plan-7 and top-route-16
+===============================================
 
 The lane was laid out again from synthesis, at commit ``f159fbd`` for the
 flow stages, with two changes against lane-trim-6:
@@ -103,3 +103,104 @@ static IR drop                  0.4904% (VSS)
 power, TT                       155.8 mW
 logic cells                     65,725
 ==============================  ===========================================
+
+top-route-16
+------------
+
+The top was laid out from its floorplan on lane-plan-7's views with the
+flow at commit ``1877f92`` (``make top-clock-leaf``, 8 threads, 90 minutes
+from synthesis through the clock leaf stage; top synthesis ran again,
+since the key that the build folder held for it differed from the
+flow's). The synthesized top has 16,041 cells, as in top-route-15.
+
+=================================  ==============  ================
+stage                              setup (ps)      hold (ps)
+=================================  ==============  ================
+placement                          +14.9           n/a
+after the tree, repaired           -66.8           +10.0
+global route, repaired             -28.9           n/a
+ECO at FF, before repair           +218.2          -160.7
+ECO at FF, after repair            +218.2          +20.0
+ECO round at SS, before repair     +28.2           +33.2
+ECO round at SS, after repair      +46.3           +33.2
+=================================  ==============  ================
+
+The tree stage read the lanes' registers 441.9 ps behind their clock pin
+at SS (439.9 ps on lane-trim-6) and left them at 611.7 ps on the
+placement's estimate, above the 605 ps that its window allows, as on
+top-route-15 (609.4 ps); it put 1,197 hold buffers in. Global routing had
+no overflow and added 18 hold buffers, and detailed routing ended without
+markers. The ECO added 2,003 hold buffers and changed 2,094 cells; the ECO
+round changed 42. Both reroutes ended without markers.
+
+The clock trim stage and the clock leaf repair changed nothing::
+
+    clock_trim: as routed: lane clock pins 146.8 ps, lanes' register mean 588.9 ps, divider 566.6 ps at slow
+    clock_trim: wrote .../5_route.odb with 0 cells swapped
+    clock eco: 0 registers to move; before, 0 clock pins over 65 ps of slew and the worst port register 24.0 ps from the mean
+    clock leaf: no register moved, wrote a copy of 5_route_trim.odb
+
+Both stages were therefore taken out of the flow (commit ``577a05c``); the
+final report and GDS then ran from a copy of the second round's database
+(``5_route_eco2.odb``), as a build from scratch now does. The flow's final
+report, with both corners loaded and ``scan_en`` free, reads setup
+-152.7 ps on paths that sign-off times otherwise (``u_clkrst.reg_hold_n``
+into ``u_regs.w_ready`` and the ``s_axil_master_clk`` ports).
+
+Sign-off of top-route-16
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ltm_top.toml --record -j 8`` at commit ``577a05c``
+took 37 minutes beside the release run and ended::
+
+    SIGNOFF PASS ltm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========  ===============  ===============
+mode       setup (ps)       hold (ps)
+=========  ===============  ===============
+func, SS   +41.2            +35.9
+func, TT   +156.9           +25.3
+func, FF   +213.3           +17.7
+shift, SS  +1,233.9         +35.9
+shift, TT  +1,426.5         +25.3
+shift, FF  +1,536.3         +17.7
+=========  ===============  ===============
+
+The worst clock slew at TT is 20.5 ps (0 of 3,226 pins over 60 ps), and
+the port registers lie within 24.0 ps of the mean at SS. ``levels``
+passes on lane-plan-7's report. Gate-level simulation passed 24 of 24
+runs, the mutants 26 of 30 and 19 of 20 in control, coverage 99.888% of
+lines and 100% of branches, drc 0 violations. Static IR drop is 1.2164%
+(VSS), power 632.3 mW, and the size check counts 13,814 logic cells.
+
+``signoff run signoff/ltm_top.toml --release -j 6`` on the same databases,
+side by side with it, ended ``SIGNOFF PASS ltm_top: 30 passed``.
+
+Own checks
+~~~~~~~~~~
+
+Every own check passes (verification plan, section Post-layout results):
+flat timing +1.8 ps of setup at SS and +9.4 ps of hold at FF in both
+modes, the clock insertion and skew, the lane's minimum port delays, hold
+buffers 4.95% of the lane's cell area and 8.48% of the top's, SLVT 2.34%
+and 0.59%, utilization and channels, scan enable, the scan shift of all
+18 chains (29.0 minutes) and the four-state check::
+
+    clock_insertion: SS core_clk: 45438 sinks, 547.9 to 640.9 ps, mean 594.1 ps, skew 93.0 ps, window 545.0 to 645.0 ps
+    clock_insertion: SS reg_clk: 1132 sinks, 745.8 to 752.9 ps, mean 749.8 ps, skew 7.1 ps, window 664.0 to 764.0 ps
+    clock_insertion: FF core_clk: 45438 sinks, 343.8 to 395.7 ps, mean 373.9 ps, skew 51.9 ps, window 323.9 to 423.9 ps
+    clock_insertion: PASS, every sink within its window and skew under 100.0 ps
+    lane_min_budgets: PASS, every station within the lane's minimum port delays
+
+On the mean the SRAM clock pins lead the lane registers by 35.7 ps at SS
+and 20.7 ps at FF as routed (29.0 and 13.9 ps on the placement's estimate
+at the clock tree stage); on lane-eco-6 routing had likewise added about
+5 ps to the estimate.
+
+Not done
+~~~~~~~~
+
+* ``make signoff`` from a fresh clone has not been run on these commits.
+* The SRAM clock lead stands at 35.7 ps at SS and 20.7 ps at FF against
+  the plan's 30 and 25 ps; aiming the clock tree stage for the lead that
+  routing adds would take another lane and top layout.

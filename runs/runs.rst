@@ -101,6 +101,13 @@ lane-plan-7            ECO, routed   +15.0     not read     +5.1    0         0 
 lane-plan-7            ECO round     +6.5      not read     +3.3    0         0       71 cells changed
 lane-plan-7            setup trim    +1.8      not read     n/a     0         0       19 cells to SLVT, margin 1.5 ps
 lane-plan-7            sign-off      +1.8      0            +5.5    0         0       SIGNOFF PASS
+top-route-16           placement     +14.9     not read     n/a     n/a       n/a     on lane-plan-7 views
+top-route-16           clock tree    -66.8     not read     +10.0   n/a       n/a     1,197 hold buffers
+top-route-16           global route  -28.9     -0.10        n/a     0         n/a     18 hold buffers
+top-route-16           routed, ECO   +46.3     not read     +33.2   0         0       ECO at FF, then SS
+top-route-16           clock trim    n/a       n/a          n/a     0         0       no cell swapped
+top-route-16           clock leaf    n/a       n/a          n/a     0         0       no register moved
+top-route-16           sign-off      +41.2     0            +17.7   0         0       SIGNOFF PASS
 =====================  ============  ========  ===========  ======  ========  ======  ==================
 
 Records:
@@ -115,7 +122,7 @@ Records:
 * RTL integration on the top-level testbench
 * Fresh-clone run of make signoff
 * Repair layout: lane-eco-6, lane-trim-6 and top-route-15
-* Clock lead layout: lane-plan-7
+* Clock lead layout: lane-plan-7 and top-route-16
 
 The placement pictures are drawn by ``flow/picture.tcl`` and
 ``flow/picture.py`` from each run's placed database (macros red, cells blue,
