@@ -141,8 +141,11 @@ Make `build/` a link to a scratch folder, or let the flow create it.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed in 14.2 minutes
 at commit `b8e0d50` with no layout run beside it, in 24.3 minutes at
 `7482eb6` beside a top layout run, and in 19.5 minutes at `cf81c09` (the
-release 1.3 tag) with no other run beside it, and in 21.5 minutes at
-`1635818` beside the lane layout lane-plan-7. `make ci` runs the RTL checks of both
+release 1.3 tag) with no other run beside it, in 21.5 minutes at
+`1635818` beside the lane layout lane-plan-7, and in 30.0 minutes at
+`d745df2` (the release 1.4 tag) with no other run beside it, over the
+20 minutes that CI aims at; why it took longer there was not looked into.
+`make ci` runs the RTL checks of both
 levels (lock, design, bench, mutants and coverage) side by side and beside
 the flow stages. The testbench's 12 runs take 25.4 s of
 simulation at the top (the bench figure of top-route-16's sign-off).
